@@ -1,0 +1,309 @@
+epazote_ibc specification
+=========================
+
+epazote_ibc refines AV1 intra block copy vectors for one encoder core. For each 8x8 or 16x16 luma block it takes
+up to four hash seeds, drops the seeds that break the AV1 validity rules or leave the reconstruction window, and
+moves each surviving seed by integer neighbor steps until the center wins or the step limit runs out. The best
+vector of the block goes to mode decision. The block is one flat level in ASAP7 with a core clock of 709 ps
+(1.41 GHz), 16 window banks of ``fakeram_256x128`` and one source buffer of ``fakeregfile_64x64``.
+
+This document is the behavioral contract of the block. What is seen at the ports and in the ring registers is
+also tabulated in the interface reference, and the floorplan and clocking in the implementation plan.
+
+Units
+-----
+
+============================  ===================  =================================================================
+unit                          module               contents
+============================  ===================  =================================================================
+seed intake                   ``ibc_seed_intake``  seed link receiver, block table of two blocks, seed legality,
+                                                   seed readiness against the reconstruction-ready pointer
+reconstruction window         ``ibc_recon_window`` 16 banks behind ``ibc_window_bank``, write path, collision
+                                                   detect, written-area map, row select and pixel aligner
+source buffer                 ``ibc_source_buffer`` one two-port macro behind ``ibc_source_ram``, two block slots
+SATD lane                     ``ibc_satd_lane``    difference, row Hadamard, column accumulation, absolute sum,
+                                                   quadrant sum; ``LANES`` copies
+step control                  ``ibc_step_control`` slot scheduler, rate and cost, compare tree, neighbor legality,
+                                                   seed and block results, result queue, mode decision link
+vector check                  ``ibc_vector_check`` legality and readiness of one candidate
+ring node                     ``ibc_ring_node``    ring frames, register map, configuration and status crossings
+stall control                 ``ibc_stall_control`` registered stall causes
+wrappers                      ``ibc_clock_gate``,  clock gate, two-flop synchronizer, reset synchronizer
+                              ``ibc_sync``,
+                              ``ibc_reset_sync``
+============================  ===================  =================================================================
+
+``LANES`` is the top-level sizing parameter and takes 4 or 8.
+
+Coordinates
+-----------
+
+Positions are luma pixels relative to the top-left corner of the tile. A block position ``(bx, by)`` has
+``bx`` in 0 to 511 and ``by`` in 0 to 4095. A vector ``(dx, dy)`` is a pair of signed 16-bit integers, and the
+reference block of a candidate has its top-left pixel at ``(bx + dx, by + dy)``. All vector arithmetic is exact
+(no wrap) in the legality rules. ``n`` is the block size, 8 or 16.
+
+The tile is ``W`` superblocks of 64x64 wide and ``H`` high, with ``W`` from the TILE_SIZE register (1 to 8 is
+meaningful) and ``H`` from 1 to 64. The superblock row of a pixel row ``y`` is ``y >> 6`` and its superblock
+column ``x >> 6``.
+
+Legality of a candidate
+-----------------------
+
+Let ``x0 = bx + dx``, ``y0 = by + dy``, ``x1 = x0 + n - 1``, ``y1 = y0 + n - 1``, the active superblock
+``ar = by >> 6``, ``ac = bx >> 6``, and the source superblock ``sr = y1 >> 6``, ``sc = x1 >> 6``. A candidate is
+legal when all of these hold:
+
+#. inside the tile: ``x0 >= 0``, ``y0 >= 0``, ``x1 < 64 * W``, ``y1 < 64 * H``;
+#. inside the window: ``x1 <= 511`` and ``(y0 >> 6) >= ar - 1``;
+#. already coded, with the delay of four 64x64 superblocks (256 pixels):
+   ``sr * W + sc < ar * W + ac - 4``;
+#. wavefront: ``sr <= ar`` and ``sc < ac - 4 + 5 * (ar - sr)``.
+
+These are the AV1 rules for integer vectors with 64x64 superblocks (the delay of four superblocks and the wavefront
+gradient of five). Rules 3 and 4 are evaluated with signed arithmetic. A candidate with ``sr = ar - 1`` has
+``sc < min(ac + 1, W + ac - 4)``, and one with ``sr = ar`` has ``sc < ac - 4``.
+
+Readiness of a candidate
+------------------------
+
+``rec_ptr`` counts the superblocks of the tile whose reconstruction is complete, in raster order, modulo 256. The
+index of the superblock ``(r, c)`` is ``(r * W + c) mod 256``. A legal candidate is ready when its bottom-right
+superblock ``(sr, sc)`` has an index ``i`` with ``(rec_ptr - i - 1) mod 256 < 128``. A candidate that is legal but
+not ready stalls the block (see Stall) until ``rec_ptr`` moves. It is never dropped for this reason.
+
+Written-area map
+----------------
+
+The window holds 16 areas of 64x64 pixels, indexed ``{y[6], x[8:6]}``. An area is marked when its top-left word
+(window row ``y[5:0] = 0``, word ``x[8:4]`` a multiple of 4) is written while the core is out of reset. A core reset
+clears every mark. The map is read after the readiness test has passed: a ready candidate whose reference block
+(for a center pass), or whose neighbors' reference block (for a step), touches an unmarked area is dropped like an
+illegal one. The reconstruction link must write each superblock's top-left word first, so an area that was partly
+written across a core reset stays unmarked until it is written again from its start.
+
+Seed link
+---------
+
+A block is three transfers on ``seed_data`` with ``seed_valid`` and ``seed_ready``, in this order.
+
+========  =========  ==========================================================================================
+transfer  bits       field
+========  =========  ==========================================================================================
+header    [8:0]      ``bx``; the low 3 bits (4 bits for 16x16) are taken as zero
+header    [20:9]     ``by``; the low 3 bits (4 bits for 16x16) are taken as zero
+header    [21]       size: 0 for 8x8, 1 for 16x16
+header    [24:22]    seed count, 0 to 4; larger values count as 4
+header    [30:25]    tag, returned with the result
+header    [31]       reserved, ignored
+header    [47:32]    predicted vector ``pdx``, signed
+header    [63:48]    predicted vector ``pdy``, signed
+seeds 0   [15:0]     seed 0 ``dx``; [31:16] seed 0 ``dy``; [47:32] seed 1 ``dx``; [63:48] seed 1 ``dy``
+seeds 1   [15:0]     seed 2 ``dx``; [31:16] seed 2 ``dy``; [47:32] seed 3 ``dx``; [63:48] seed 3 ``dy``
+========  =========  ==========================================================================================
+
+Seeds at or beyond the seed count are absent. ``seed_ready`` is low while the core is in reset, until the core
+holds a configuration set, and while the block table holds two blocks. The configuration in force when the header
+transfer is taken (LAMBDA, STEP_LIMIT, TILE_SIZE) applies to the whole block.
+
+Source link
+-----------
+
+A block's source pixels follow on ``src_data`` with ``src_valid`` and ``src_ready``, in block order: four
+transfers for an 8x8 block, each holding rows ``2t`` (bits 63:0) and ``2t + 1`` (bits 127:64), and sixteen for a
+16x16 block, each holding row ``t`` with pixels 0 to 7 in bits 63:0 and 8 to 15 in bits 127:64. Pixel ``i`` of an
+eight-pixel half lies in bits ``8i+7:8i``. The source buffer takes a block's transfers only once the block's header
+has been taken, and holds two blocks. The link carries no block marker, so both senders restart at the same block
+after a core reset (see Resets).
+
+Reconstruction link
+-------------------
+
+``rec_valid`` writes ``rec_data`` (16 pixels, pixel ``i`` in bits ``8i+7:8i``) to window word ``rec_addr``, whose
+bits are ``{y[6], y[5:0], x[8:4]}``. The link has no backpressure and every write is performed, one cycle after the
+transfer. Writes while the core is in reset are ignored. ``rec_ptr`` is sampled every cycle.
+
+The window holds two superblock rows: a pixel ``(x, y)`` with ``y[6]`` equal lies in the same window row. The
+reconstruction must not start superblock row ``N + 1`` while a block of row ``N`` is still in the unit, since that
+row overwrites row ``N - 1``.
+
+SATD and cost
+-------------
+
+For each 8x8 unit the difference ``d = source - reference`` is formed per pixel (9-bit signed). With ``H`` the
+8x8 Hadamard matrix of entries +1 and -1 (any row order), ``T = H * D * H`` and ``SATD = sum |T[u][v]|``, with no
+normalization and no rounding. A 16x16 candidate's SATD is the sum of its four 8x8 SATDs, quadrants at
+``(0,0), (8,0), (0,8), (8,8)``.
+
+The rate of a candidate is ``rate(dx - pdx) + rate(dy - pdy)`` with ``rate(0) = 1`` and
+``rate(d) = 2 * floor(log2 |d|) + 3`` otherwise. Its cost is ``SATD + ((LAMBDA * rate) >> 8)``, truncated.
+
+Refinement of a seed
+--------------------
+
+A legal seed first has its center pass, which gives the cost of the seed itself. A seed whose center pass touches
+an unmarked area is dropped. Then, while fewer than STEP_LIMIT steps have been taken, a step evaluates the eight
+neighbors of the current center, in the order (-1,-1), (0,-1), (1,-1), (-1,0), (1,0), (-1,1), (0,1), (1,1)
+(neighbor 0 to 7). An illegal neighbor, or one that touches an unmarked area, is masked and cannot win. The neighbor
+with the lowest cost wins if that cost is strictly below the center's, and the lowest neighbor index wins a tie
+among neighbors. The winner becomes the new center and the step counts. The seed ends when the center wins (cost
+equal to or below every unmasked neighbor), when every neighbor is masked, or after STEP_LIMIT steps. STEP_LIMIT 0
+gives the seed's own cost.
+
+Result of a block
+-----------------
+
+The block's result is the ended seed with the lowest cost, and the lowest seed index among equal costs. Two seeds
+with the same vector are both refined and give the same result. A block with no legal seed, or whose seeds were
+all dropped, gives a result without a vector, and its source rows are still taken in and released. Results leave
+in block order.
+
+=========  ==============================================================
+bits       field of ``md_data``
+=========  ==============================================================
+[15:0]     best ``dx`` (0 without a vector)
+[31:16]    best ``dy`` (0 without a vector)
+[55:32]    best cost, 24 bits (all ones without a vector)
+[56]       1 when the block has a vector
+[57]       size, as in the header
+[63:58]    tag, as in the header
+=========  ==============================================================
+
+A result is taken when ``md_valid`` and ``md_ready`` are both high at a clock edge. ``md_ready`` is registered
+beside its pin, so ``md_valid`` falls for at least one cycle after each transfer and a result leaves at most every
+second cycle. ``md_valid`` and ``md_data`` stay unchanged while a result waits.
+
+Step schedule
+-------------
+
+The lanes work in units of eight source rows, one row per cycle. A unit is a center pass or a pass over neighbors
+of an 8x8 block, or one quadrant of either for a 16x16 block. At 8 lanes, lane ``k`` evaluates neighbor ``k``. At
+4 lanes a step is two passes, the first over neighbors 0 to 3 and the second over 4 to 7. A 16x16 pass is four
+quadrant units in quadrant order, and at 4 lanes the first pass's four quadrants come before the second pass's.
+
+Time is divided into frames of three slots of eight cycles. Each slot carries at most one started seed and issues
+only that seed's units, so a seed's next unit always starts 24 cycles after its previous one. A free slot takes the
+next waiting legal seed, in block order and then seed order, at the slot's start, if the seed's block has its source
+rows in the buffer. A seed leaves its slot when it ends. Because every slot belongs to one seed, a seed that joins
+never delays another seed's next step.
+
+A center pass is read with its origin moved by (+1,+1), so that the pick of neighbor 0 lands on the seed and the
+other lanes are masked.
+
+Pipeline and step turnaround
+----------------------------
+
+For each row of a unit the window macros and the source macro capture the address at one clock edge, and the lane
+input registers hold the row after the third edge from it. The step turnaround of a seed is the number of clock
+edges, stall edges excluded, from the edge that loads the last row of a step (the last row of its last unit) into
+the lane input registers to the edge at which the window macros capture the first address of that seed's next step.
+A center pass counts as a step here. With the slot schedule it is exactly 14 whenever a seed goes on, and it must
+never exceed 14. The loop from the lane input registers to the next address therefore holds at most 13 register
+stages. The ring register MAX_TURNAROUND holds the longest value seen.
+
+Stall
+-----
+
+A stall has three causes, each registered:
+
+#. a unit that is about to issue has a legal candidate that is not ready;
+#. a reconstruction write goes to one of the banks that the window reads at that edge (the write is performed, and
+   that read is lost);
+#. the result queue holds three of its four entries (one short of full, to leave room for a result pushed on the
+   edge that registers the cause).
+
+Every register of the refinement pipeline (slot scheduler, window and source read stages, lanes, cost, compare and
+seed state) holds on every edge after one at which a cause is registered, until the edge after one at which none is.
+While held, the window and source macros are given, at every edge, the addresses that they were given at the last
+edge before the hold, so that their outputs at the end of the hold belong to the held stage. A write that meets
+such a re-read is a collision like any other and extends the stall by one edge. The reconstruction write path, the
+seed and source links, the result queue output and the ring node never stall. The stall never changes a result.
+
+Clocks and resets
+-----------------
+
+``clk`` (709 ps) clocks everything but the ring node, which runs on ``ring_clk`` (10 ns, asynchronous). Each domain
+has a reset synchronizer of two plain flops, so the domain's reset asserts and releases at its second clock edge
+after the pin changes. Every register that needs a reset uses the synchronized reset synchronously. ``test_mode``
+takes the reset from the pin.
+
+The core is in reset from the second ``clk`` edge after ``rst_n`` falls to the second edge after it rises, and the
+ring node likewise on ``ring_clk``. Each reset must be held low for at least four cycles of its own clock; the
+synchronizer then asserts its reset for at least two edges, which clears every register of the domain and both
+halves of the crossings it owns.
+
+A core reset alone clears the block table, source buffer slots, lanes, seed state, result queue, counters and the
+written-area map, and drops the core's configuration set. ``seed_ready``, ``src_ready`` and ``md_valid`` are low
+during it, and reconstruction writes are ignored. After it, ``seed_ready`` stays low until the core has received a
+committed configuration set from the ring node. The seed and source senders must restart at the same block, the
+first one that had not been fully sent on both links, since neither link marks a block's start. The ring node keeps
+running and answers frames.
+
+A ring reset alone returns the ring registers to their reset values and clears the committed set's valid flag.
+``ring_out_valid`` is low during it and frames that arrive are lost. The core keeps its configuration set and keeps
+working. Software must write and commit the whole set again.
+
+Both resets together behave as each alone. The configuration and status crossings recover from a reset of either
+side at any point of a transfer, without a torn value, because each side drops its half of the handshake in reset
+and the data registers of a transfer are never reset.
+
+Configuration and status crossings
+----------------------------------
+
+The ring node keeps staged values of LAMBDA, STEP_LIMIT and TILE_SIZE, written by ring frames, and a committed set,
+copied from the staged values by a write of CONTROL with the commit bit. The committed set is valid from the first
+commit after a ring reset. While it is valid the ring node transfers it to the core again and again with a four-phase
+request and acknowledge, each crossing through a two-flop synchronizer, and the core applies every set it receives.
+A partly programmed set therefore never reaches the core. The set also carries a clear toggle, inverted by each
+commit with the clear bit; the core clears its counters when the toggle differs from the last one it applied, and
+takes the first toggle after a core reset without clearing.
+
+The core likewise transfers a snapshot of its counters to the ring node again and again. A ring read of a counter
+returns the last complete snapshot, so all counters read together belong to one snapshot, and none is torn.
+
+Ring node
+---------
+
+A frame is two consecutive transfers on ``ring_in_valid`` and ``ring_in_data``: a header and a data word. The first
+valid transfer after ring reset, and each one after a data word, is a header.
+
+=========  ===========================================================================
+bits       header field
+=========  ===========================================================================
+[7:0]      register address
+[21:8]     reserved, passed on unchanged
+[23:22]    kind: 0 read request, 1 write request, 2 read response, 3 write response
+[31:24]    hop count
+=========  ===========================================================================
+
+The node sends every frame on, one ``ring_clk`` cycle later, on ``ring_out_valid`` and ``ring_out_data``. A
+request with a hop count other than zero leaves with the count decreased by one. A request with a hop count of zero
+is for this node: it is performed and leaves as the matching response with a hop count of zero, carrying the
+register value (read) or the written word (write). Responses pass unchanged. The node has no backpressure.
+
+==========  ==============  ===========  ========  ========================================================
+address     register        access       reset     content
+==========  ==============  ===========  ========  ========================================================
+0x00        CONTROL         read, write  0         write: bit 0 commit, bit 1 clear counters (with commit);
+                                                   read: bit 0 committed set valid
+0x01        LAMBDA          read, write  64        bits 15:0, staged
+0x02        STEP_LIMIT      read, write  8         bits 3:0, staged
+0x03        TILE_SIZE       read, write  0x4008    bits 3:0 ``W``, bits 14:8 ``H``, staged
+0x04        MAX_TURNAROUND  read         0         longest step turnaround since the counters were cleared
+0x05        LANE_BUSY       read         0         cycles with a unit row in the lane input registers
+0x06        WORK_CYCLES     read         0         cycles with at least one block in the unit
+0x07        STALL_CYCLES    read         0         cycles held by a stall
+0x08        BLOCKS_DONE     read         0         results pushed to the result queue
+0x09        CORE_STATUS     read         0         bit 0 the core holds a configuration set
+==========  ==============  ===========  ========  ========================================================
+
+Counters 0x05 to 0x08 are 32 bits and count stall cycles out of LANE_BUSY and WORK_CYCLES. Other addresses read
+as zero and ignore writes. The lane occupancy of a run is LANE_BUSY over WORK_CYCLES.
+
+Scan
+----
+
+Scan has 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted with ``scan_en`` and ``test_mode`` high.
+Chain 15 holds the ring domain and chains 0 to 14 the core domain, balanced within 10%. The synchronizer flops stay
+off the chains. Every clock gate takes ``scan_en`` on its test enable. In the RTL the scan outputs are tied low and
+the chains are inserted by the flow.
