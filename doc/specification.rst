@@ -7,31 +7,26 @@ moves each surviving seed by integer neighbor steps until the center wins or the
 vector of the block goes to mode decision. The block is one flat level in ASAP7 with a core clock of 709 ps
 (1.41 GHz), 16 window banks of ``fakeram_256x128`` and one source buffer of ``fakeregfile_64x64``.
 
-This document is the behavioral contract of the block. What is seen at the ports and in the ring registers is
-also tabulated in the interface reference, and the floorplan and clocking in the implementation plan.
+This document is the behavioral contract of the block. The port and register tables, with the outcome of requests
+that meet, are in the interface reference.
 
 Units
 -----
 
-============================  ===================  =================================================================
-unit                          module               contents
-============================  ===================  =================================================================
-seed intake                   ``ibc_seed_intake``  seed link receiver, block table of two blocks, seed legality,
-                                                   seed readiness against the reconstruction-ready pointer
-reconstruction window         ``ibc_recon_window`` 16 banks behind ``ibc_window_bank``, write path, collision
-                                                   detect, written-area map, row select and pixel aligner
-source buffer                 ``ibc_source_buffer`` one two-port macro behind ``ibc_source_ram``, two block slots
-SATD lane                     ``ibc_satd_lane``    difference, row Hadamard, column accumulation, absolute sum,
-                                                   quadrant sum; ``LANES`` copies
-step control                  ``ibc_step_control`` slot scheduler, rate and cost, compare tree, neighbor legality,
-                                                   seed and block results, result queue, mode decision link
-vector check                  ``ibc_vector_check`` legality and readiness of one candidate
-ring node                     ``ibc_ring_node``    ring frames, register map, configuration and status crossings
-stall control                 ``ibc_stall_control`` registered stall causes
-wrappers                      ``ibc_clock_gate``,  clock gate, two-flop synchronizer, reset synchronizer
-                              ``ibc_sync``,
-                              ``ibc_reset_sync``
-============================  ===================  =================================================================
+=====================  ================================  ========================================================================================================
+unit                   module                            contents
+=====================  ================================  ========================================================================================================
+seed intake            ``ibc_seed_intake``               seed link receiver, block table of four blocks, seed legality and readiness
+reconstruction window  ``ibc_recon_window``              16 banks behind ``ibc_window_bank``, write path, collision detect, written-area map, row select, aligner
+source buffer          ``ibc_source_buffer``             one two-port macro behind ``ibc_source_ram``, circular store of blocks
+SATD lane              ``ibc_satd_lane``                 difference, row Hadamard, column accumulation, absolute sum, quadrant sum
+step control           ``ibc_step_control``              slot scheduler, rate and cost, compare tree, neighbor legality, results, mode decision link
+vector check           ``ibc_vector_check``              legality, readiness and touched areas of one candidate
+ring node              ``ibc_ring_node``                 ring frames, registers, configuration and status crossings
+stall control          ``ibc_stall_control``             registered stall causes
+clock gate             ``ibc_clock_gate``                wrapper of the integrated clock gate cell
+synchronizers          ``ibc_sync``, ``ibc_reset_sync``  two-flop synchronizer, reset synchronizer
+=====================  ================================  ========================================================================================================
 
 ``LANES`` is the top-level sizing parameter and takes 4 or 8.
 
@@ -43,9 +38,10 @@ Positions are luma pixels relative to the top-left corner of the tile. A block p
 reference block of a candidate has its top-left pixel at ``(bx + dx, by + dy)``. All vector arithmetic is exact
 (no wrap) in the legality rules. ``n`` is the block size, 8 or 16.
 
-The tile is ``W`` superblocks of 64x64 wide and ``H`` high, with ``W`` from the TILE_SIZE register (1 to 8 is
-meaningful) and ``H`` from 1 to 64. The superblock row of a pixel row ``y`` is ``y >> 6`` and its superblock
-column ``x >> 6``.
+The tile is ``TW`` pixels wide and ``TH`` high, both multiples of 8 as AV1 tile edges are, taken from the TILE_SIZE
+register in units of 8 pixels (``TW`` from 8 to 512, ``TH`` from 8 to 4096). It is ``W = ceil(TW / 64)``
+superblocks of 64x64 wide. The superblock row of a pixel row ``y`` is ``y >> 6`` and its superblock column
+``x >> 6``.
 
 Legality of a candidate
 -----------------------
@@ -54,7 +50,7 @@ Let ``x0 = bx + dx``, ``y0 = by + dy``, ``x1 = x0 + n - 1``, ``y1 = y0 + n - 1``
 ``ar = by >> 6``, ``ac = bx >> 6``, and the source superblock ``sr = y1 >> 6``, ``sc = x1 >> 6``. A candidate is
 legal when all of these hold:
 
-#. inside the tile: ``x0 >= 0``, ``y0 >= 0``, ``x1 < 64 * W``, ``y1 < 64 * H``;
+#. inside the tile: ``x0 >= 0``, ``y0 >= 0``, ``x1 < TW``, ``y1 < TH``;
 #. inside the window: ``x1 <= 511`` and ``(y0 >> 6) >= ar - 1``;
 #. already coded, with the delay of four 64x64 superblocks (256 pixels):
    ``sr * W + sc < ar * W + ac - 4``;
@@ -77,34 +73,38 @@ Written-area map
 
 The window holds 16 areas of 64x64 pixels, indexed ``{y[6], x[8:6]}``. An area is marked when its top-left word
 (window row ``y[5:0] = 0``, word ``x[8:4]`` a multiple of 4) is written while the core is out of reset. A core reset
-clears every mark. The map is read after the readiness test has passed: a ready candidate whose reference block
-(for a center pass), or whose neighbors' reference block (for a step), touches an unmarked area is dropped like an
-illegal one. The reconstruction link must write each superblock's top-left word first, so an area that was partly
-written across a core reset stays unmarked until it is written again from its start.
+clears every mark. The map is read after the readiness test has passed. A seed whose own reference block touches an unmarked area is
+dropped before its center pass. In a step, each neighbor whose reference block touches an unmarked area is masked
+like an illegal one. The reconstruction link must write each superblock's top-left word first, so an area that was
+partly written across a core reset stays unmarked until it is written again from its start.
 
 Seed link
 ---------
 
 A block is three transfers on ``seed_data`` with ``seed_valid`` and ``seed_ready``, in this order.
 
-========  =========  ==========================================================================================
-transfer  bits       field
-========  =========  ==========================================================================================
-header    [8:0]      ``bx``; the low 3 bits (4 bits for 16x16) are taken as zero
-header    [20:9]     ``by``; the low 3 bits (4 bits for 16x16) are taken as zero
-header    [21]       size: 0 for 8x8, 1 for 16x16
-header    [24:22]    seed count, 0 to 4; larger values count as 4
-header    [30:25]    tag, returned with the result
-header    [31]       reserved, ignored
-header    [47:32]    predicted vector ``pdx``, signed
-header    [63:48]    predicted vector ``pdy``, signed
-seeds 0   [15:0]     seed 0 ``dx``; [31:16] seed 0 ``dy``; [47:32] seed 1 ``dx``; [63:48] seed 1 ``dy``
-seeds 1   [15:0]     seed 2 ``dx``; [31:16] seed 2 ``dy``; [47:32] seed 3 ``dx``; [63:48] seed 3 ``dy``
-========  =========  ==========================================================================================
+========  =======  ==================================================================================
+transfer  bits     field
+========  =======  ==================================================================================
+header    [8:0]    ``bx``; the low 3 bits (4 bits for 16x16) are taken as zero
+header    [20:9]   ``by``; the low 3 bits (4 bits for 16x16) are taken as zero
+header    [21]     size: 0 for 8x8, 1 for 16x16
+header    [24:22]  seed count, 0 to 4; larger values count as 4
+header    [30:25]  tag, returned with the result
+header    [31]     reserved, ignored
+header    [47:32]  predicted vector ``pdx``, signed
+header    [63:48]  predicted vector ``pdy``, signed
+seeds 0   [15:0]   seed 0 ``dx``; [31:16] seed 0 ``dy``; [47:32] seed 1 ``dx``; [63:48] seed 1 ``dy``
+seeds 1   [15:0]   seed 2 ``dx``; [31:16] seed 2 ``dy``; [47:32] seed 3 ``dx``; [63:48] seed 3 ``dy``
+========  =======  ==================================================================================
 
-Seeds at or beyond the seed count are absent. ``seed_ready`` is low while the core is in reset, until the core
-holds a configuration set, and while the block table holds two blocks. The configuration in force when the header
-transfer is taken (LAMBDA, STEP_LIMIT, TILE_SIZE) applies to the whole block.
+Seeds at or beyond the seed count are absent. ``seed_ready`` is low while the core is in reset and until the core
+holds a configuration set. A header also waits while the block table holds four blocks, but the two seed transfers
+of a taken header are never refused. A block leaves the table when its result enters the result queue. The
+configuration in force when the header transfer is taken (LAMBDA, STEP_LIMIT, TILE_SIZE) applies to the whole block.
+
+A block is sent only when ``rec_ptr`` has reached at least the index of the block's own superblock minus four.
+Every candidate then waits only on superblocks whose blocks have left the unit, so a readiness stall always ends.
 
 Source link
 -----------
@@ -112,8 +112,11 @@ Source link
 A block's source pixels follow on ``src_data`` with ``src_valid`` and ``src_ready``, in block order: four
 transfers for an 8x8 block, each holding rows ``2t`` (bits 63:0) and ``2t + 1`` (bits 127:64), and sixteen for a
 16x16 block, each holding row ``t`` with pixels 0 to 7 in bits 63:0 and 8 to 15 in bits 127:64. Pixel ``i`` of an
-eight-pixel half lies in bits ``8i+7:8i``. The source buffer takes a block's transfers only once the block's header
-has been taken, and holds two blocks. The link carries no block marker, so both senders restart at the same block
+eight-pixel half lies in bits ``8i+7:8i``. The source buffer is a circular store of 64 words of eight pixels. A
+block takes 8 words (8x8) or 32 words (16x16) in block order, and transfer ``t`` fills the block's words ``2t`` and
+``2t + 1``. The buffer takes a block's transfers once the block's header has been taken and its words are free, and
+frees them when the block leaves the table. It therefore holds up to four 8x8 blocks or two 16x16 blocks.
+``src_ready`` may be low in any cycle. The link carries no block marker, so both senders restart at the same block
 after a core reset (see Resets).
 
 Reconstruction link
@@ -121,7 +124,10 @@ Reconstruction link
 
 ``rec_valid`` writes ``rec_data`` (16 pixels, pixel ``i`` in bits ``8i+7:8i``) to window word ``rec_addr``, whose
 bits are ``{y[6], y[5:0], x[8:4]}``. The link has no backpressure and every write is performed, one cycle after the
-transfer. Writes while the core is in reset are ignored. ``rec_ptr`` is sampled every cycle.
+transfer. ``rec_ptr`` is sampled every cycle and may count a superblock from the edge that takes its last write.
+
+Word ``{y[6:0], w[4:0]}`` lies in bank ``{w[0], y[2:0]}`` at bank address ``{y[6], y[5:3], w[4:1]}``. A read of
+one unit row takes words ``w`` and ``w + 1`` of three consecutive rows, which lie in six different banks.
 
 The window holds two superblock rows: a pixel ``(x, y)`` with ``y[6]`` equal lies in the same window row. The
 reconstruction must not start superblock row ``N + 1`` while a block of row ``N`` is still in the unit, since that
@@ -158,16 +164,16 @@ with the same vector are both refined and give the same result. A block with no 
 all dropped, gives a result without a vector, and its source rows are still taken in and released. Results leave
 in block order.
 
-=========  ==============================================================
-bits       field of ``md_data``
-=========  ==============================================================
-[15:0]     best ``dx`` (0 without a vector)
-[31:16]    best ``dy`` (0 without a vector)
-[55:32]    best cost, 24 bits (all ones without a vector)
-[56]       1 when the block has a vector
-[57]       size, as in the header
-[63:58]    tag, as in the header
-=========  ==============================================================
+=======  ==============================================
+bits     field of ``md_data``
+=======  ==============================================
+[15:0]   best ``dx`` (0 without a vector)
+[31:16]  best ``dy`` (0 without a vector)
+[55:32]  best cost, 24 bits (all ones without a vector)
+[56]     1 when the block has a vector
+[57]     size, as in the header
+[63:58]  tag, as in the header
+=======  ==============================================
 
 A result is taken when ``md_valid`` and ``md_ready`` are both high at a clock edge. ``md_ready`` is registered
 beside its pin, so ``md_valid`` falls for at least one cycle after each transfer and a result leaves at most every
@@ -214,6 +220,8 @@ A stall has three causes, each registered:
 
 Every register of the refinement pipeline (slot scheduler, window and source read stages, lanes, cost, compare and
 seed state) holds on every edge after one at which a cause is registered, until the edge after one at which none is.
+A candidate that is not ready holds the whole pipeline rather than its own slot, as the readiness contract of the
+seed link keeps that wait short.
 While held, the window and source macros are given, at every edge, the addresses that they were given at the last
 edge before the hold, so that their outputs at the end of the hold belong to the held stage. A write that meets
 such a re-read is a collision like any other and extends the stall by one edge. The reconstruction write path, the
@@ -227,20 +235,27 @@ has a reset synchronizer of two plain flops, so the domain's reset asserts and r
 after the pin changes. Every register that needs a reset uses the synchronized reset synchronously. ``test_mode``
 takes the reset from the pin.
 
-The core is in reset from the second ``clk`` edge after ``rst_n`` falls to the second edge after it rises, and the
-ring node likewise on ``ring_clk``. Each reset must be held low for at least four cycles of its own clock; the
-synchronizer then asserts its reset for at least two edges, which clears every register of the domain and both
-halves of the crossings it owns.
+The synchronized reset of a domain is low from the second edge after its pin falls to the second edge after the pin
+rises, and the domain's registers reset at every edge at which it is low. ``seed_ready``, ``src_ready`` and
+``md_valid`` are low in every cycle in which the core's synchronized reset is low, so no transfer is taken at a
+reset edge. A transfer taken before that is lost with the state it entered. A reconstruction write at an edge at
+which the synchronized reset is low is ignored. A write taken one edge earlier is still performed at the next edge,
+but marks no area. The first edge after the synchronized reset rises takes transfers again.
+
+``rst_n`` must be low for at least 64 ``clk`` cycles, more than four ``ring_clk`` periods, so that the ring node
+sees each handshake signal of the core low before the core starts again. ``ring_rst_n`` must be low for at least
+four ``ring_clk`` cycles, which is many more ``clk`` cycles.
 
 A core reset alone clears the block table, source buffer slots, lanes, seed state, result queue, counters and the
 written-area map, and drops the core's configuration set. ``seed_ready``, ``src_ready`` and ``md_valid`` are low
 during it, and reconstruction writes are ignored. After it, ``seed_ready`` stays low until the core has received a
-committed configuration set from the ring node. The seed and source senders must restart at the same block, the
-first one that had not been fully sent on both links, since neither link marks a block's start. The ring node keeps
+committed configuration set from the ring node. The seed and source senders must both restart at the first block whose result had not been taken on the mode
+decision link, since neither link marks a block's start. The ring node keeps
 running and answers frames.
 
 A ring reset alone returns the ring registers to their reset values and clears the committed set's valid flag.
-``ring_out_valid`` is low during it and frames that arrive are lost. The core keeps its configuration set and keeps
+``ring_out_valid`` is low during it, frames that arrive are lost, and after it the node ignores transfers until the
+first cycle without ``ring_in_valid``. The core keeps its configuration set and keeps
 working. Software must write and commit the whole set again.
 
 Both resets together behave as each alone. The configuration and status crossings recover from a reset of either
@@ -254,51 +269,41 @@ The ring node keeps staged values of LAMBDA, STEP_LIMIT and TILE_SIZE, written b
 copied from the staged values by a write of CONTROL with the commit bit. The committed set is valid from the first
 commit after a ring reset. While it is valid the ring node transfers it to the core again and again with a four-phase
 request and acknowledge, each crossing through a two-flop synchronizer, and the core applies every set it receives.
-A partly programmed set therefore never reaches the core. The set also carries a clear toggle, inverted by each
-commit with the clear bit; the core clears its counters when the toggle differs from the last one it applied, and
-takes the first toggle after a core reset without clearing.
+Each transfer has its own data register, loaded from the committed set only while the request and the synchronized
+acknowledge are both low, and held while the request is high. A partly programmed set therefore never reaches the
+core. A commit with the clear bit marks a clear pending. The next transfer carries it, the mark is removed when that
+transfer is acknowledged, and the core clears its counters when it applies a set that carries a clear.
 
 The core likewise transfers a snapshot of its counters to the ring node again and again. A ring read of a counter
-returns the last complete snapshot, so all counters read together belong to one snapshot, and none is torn.
+returns it from the last complete snapshot, so it is never torn. Two counters read in two frames may come from
+different snapshots, so software reads them while the unit is idle to compare them.
 
 Ring node
 ---------
 
-A frame is two consecutive transfers on ``ring_in_valid`` and ``ring_in_data``: a header and a data word. The first
-valid transfer after ring reset, and each one after a data word, is a header.
+A frame is two transfers on ``ring_in_valid`` and ``ring_in_data`` in consecutive cycles: a header and a data word.
+A transfer that follows a cycle without ``ring_in_valid`` is a header, and while ``ring_in_valid`` stays high the
+transfers alternate between header and data word.
 
-=========  ===========================================================================
-bits       header field
-=========  ===========================================================================
-[7:0]      register address
-[21:8]     reserved, passed on unchanged
-[23:22]    kind: 0 read request, 1 write request, 2 read response, 3 write response
-[31:24]    hop count
-=========  ===========================================================================
+=======  ========================================================================
+bits     header field
+=======  ========================================================================
+[7:0]    register address
+[21:8]   reserved, passed on unchanged
+[23:22]  kind: 0 read request, 1 write request, 2 read response, 3 write response
+[31:24]  hop count
+=======  ========================================================================
 
 The node sends every frame on, one ``ring_clk`` cycle later, on ``ring_out_valid`` and ``ring_out_data``. A
 request with a hop count other than zero leaves with the count decreased by one. A request with a hop count of zero
-is for this node: it is performed and leaves as the matching response with a hop count of zero, carrying the
-register value (read) or the written word (write). Responses pass unchanged. The node has no backpressure.
+is for this node: it leaves as the matching response with a hop count of zero, carrying the register value
+(read) or the written word (write), and a write is performed when its data word arrives. A header that is not
+followed at once by its data word performs nothing. Responses pass unchanged. The node has no backpressure. The
+registers are listed in the interface reference. Writes to read-only registers are ignored, counters wrap, and
+MAX_TURNAROUND holds its 8-bit maximum.
 
-==========  ==============  ===========  ========  ========================================================
-address     register        access       reset     content
-==========  ==============  ===========  ========  ========================================================
-0x00        CONTROL         read, write  0         write: bit 0 commit, bit 1 clear counters (with commit);
-                                                   read: bit 0 committed set valid
-0x01        LAMBDA          read, write  64        bits 15:0, staged
-0x02        STEP_LIMIT      read, write  8         bits 3:0, staged
-0x03        TILE_SIZE       read, write  0x4008    bits 3:0 ``W``, bits 14:8 ``H``, staged
-0x04        MAX_TURNAROUND  read         0         longest step turnaround since the counters were cleared
-0x05        LANE_BUSY       read         0         cycles with a unit row in the lane input registers
-0x06        WORK_CYCLES     read         0         cycles with at least one block in the unit
-0x07        STALL_CYCLES    read         0         cycles held by a stall
-0x08        BLOCKS_DONE     read         0         results pushed to the result queue
-0x09        CORE_STATUS     read         0         bit 0 the core holds a configuration set
-==========  ==============  ===========  ========  ========================================================
-
-Counters 0x05 to 0x08 are 32 bits and count stall cycles out of LANE_BUSY and WORK_CYCLES. Other addresses read
-as zero and ignore writes. The lane occupancy of a run is LANE_BUSY over WORK_CYCLES.
+The counters LANE_BUSY and WORK_CYCLES leave stall cycles out, and the lane occupancy of a run is LANE_BUSY over
+WORK_CYCLES.
 
 Scan
 ----
