@@ -2,8 +2,8 @@ module ibc_vector_check (
     input  [8:0]  block_x,
     input  [11:0] block_y,
     input         size16,
-    input  [3:0]  tile_w,
-    input  [6:0]  tile_h,
+    input  [6:0]  tile_w8,
+    input  [9:0]  tile_h8,
     input  signed [15:0] dx,
     input  signed [15:0] dy,
     input  [7:0]  rec_ptr,
@@ -42,8 +42,13 @@ module ibc_vector_check (
     wire inside_x;
     wire inside_y;
 
-    assign inside_x = !left[16] && right < 17'd512 && right < {7'd0, tile_w, 6'd0};
-    assign inside_y = !top[16] && bottom < {4'd0, tile_h, 6'd0};
+    assign inside_x = !left[16] && right < 17'd512 && right < {7'd0, tile_w8, 3'd0};
+    assign inside_y = !top[16] && bottom < {4'd0, tile_h8, 3'd0};
+
+    // tile width in superblocks
+    wire [4:0] tile_columns;
+
+    assign tile_columns = {1'b0, tile_w8[6:3]} + {4'd0, tile_w8[2:0] != 3'd0};
 
     // coded and behind the wavefront
     // With the window row rule and sr <= ar the source row can only be ar or ar - 1, which turns the
@@ -57,7 +62,7 @@ module ibc_vector_check (
     assign same_row = source_row == {1'b0, active_row};
     assign row_above = {1'b0, source_row} + 8'd1 == {2'd0, active_row} && top_row == source_row;
     assign column_same_row = {1'b0, source_column} + 4'd4 < {1'b0, active_column};
-    assign column_row_above = source_column <= active_column && {2'd0, source_column} + 5'd4 < {1'b0, tile_w} + {2'd0, active_column};
+    assign column_row_above = source_column <= active_column && {3'd0, source_column} + 6'd4 < {1'b0, tile_columns} + {3'd0, active_column};
     assign coded = (same_row && column_same_row) || (row_above && column_row_above);
 
     assign legal = inside_x && inside_y && coded;
@@ -67,8 +72,8 @@ module ibc_vector_check (
     wire [7:0] source_index;
     wire [7:0] distance;
 
-    assign row_base = {2'd0, active_row} * {4'd0, tile_w};
-    assign source_index = row_base + {5'd0, source_column} - (row_above ? {4'd0, tile_w} : 8'd0);
+    assign row_base = {2'd0, active_row} * {3'd0, tile_columns};
+    assign source_index = row_base + {5'd0, source_column} - (row_above ? {3'd0, tile_columns} : 8'd0);
     assign distance = rec_ptr + ~source_index;
 
     assign ready = distance < 8'd128;
