@@ -1,0 +1,99 @@
+TOP := epazote_ibc
+LANES ?= 8
+THREADS ?= 8
+BUILD ?= build/$(TOP)
+SDC := constraints/$(TOP).sdc
+RTL_FILES ?= $(filter-out rtl/ibc_clock_gate.v,$(sort $(wildcard rtl/*.v))) flow/ibc_clock_gate.v
+
+include tools/tools.mk
+
+export BUILD_DIR := $(abspath $(BUILD))
+export SDC_FILE := $(abspath $(SDC))
+export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
+
+FLOW_COMMON := flow/setup.tcl $(SDC)
+FLOORPLAN_FILES := flow/floorplan.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
+PLACE_FILES := flow/place.tcl flow/scan_stitch.tcl
+CTS_FILES := flow/cts.tcl
+ROUTE_FILES := flow/route.tcl
+GDS_FILES := flow/gds.tcl
+
+.PHONY: all synth floorplan place cts route gds signoff-early check-floorplan clean FORCE
+all: route
+
+# Each stage's inputs are summed by content, and a stage runs again only when its sum changes.
+define content_sum
+	@mkdir -p $(dir $@)
+	@{ for file in $(1); do sha256sum $$file; done; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD)/synth.sum: FORCE
+	$(call content_sum,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC),$(LANES) $(SYNTH_VERSION))
+
+$(NETLIST): $(BUILD)/synth.sum
+	@mkdir -p $(BUILD_DIR)/synth
+	SDC_MODE=flow TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) \
+		> $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(BUILD)/synth/synth.log
+
+synth: $(NETLIST)
+
+# floorplan, pins, power grid and scan flops
+$(BUILD)/floorplan.sum: $(BUILD)/synth.sum FORCE
+	$(call content_sum,$< $(FLOW_COMMON) $(FLOORPLAN_FILES),$(LAYOUT_VERSION))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum $(NETLIST)
+	$(LAYOUT_RUN) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# placement and scan chains
+$(BUILD)/place.sum: $(BUILD)/floorplan.sum FORCE
+	$(call content_sum,$< $(FLOW_COMMON) $(PLACE_FILES),$(LAYOUT_VERSION))
+
+$(BUILD)/3_place.odb: $(BUILD)/place.sum $(BUILD)/2_floorplan.odb
+	$(LAYOUT_RUN) -log $(BUILD)/place.log flow/place.tcl > /dev/null
+
+place: $(BUILD)/3_place.odb
+
+# clock tree
+$(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
+	$(call content_sum,$< $(FLOW_COMMON) $(CTS_FILES),$(LAYOUT_VERSION))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sum $(BUILD)/3_place.odb
+	$(LAYOUT_RUN) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null
+
+cts: $(BUILD)/4_cts.odb
+
+# routing
+$(BUILD)/route.sum: $(BUILD)/cts.sum FORCE
+	$(call content_sum,$< $(FLOW_COMMON) $(ROUTE_FILES),$(LAYOUT_VERSION))
+
+$(BUILD)/5_route.odb: $(BUILD)/route.sum $(BUILD)/4_cts.odb
+	$(LAYOUT_RUN) -log $(BUILD)/route.log flow/route.tcl > /dev/null
+
+route: $(BUILD)/5_route.odb
+
+# layout
+$(BUILD)/gds.sum: $(BUILD)/route.sum FORCE
+	$(call content_sum,$< $(GDS_FILES),$(LAYOUT_VERSION))
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.sum $(BUILD)/5_route.odb
+	$(LAYOUT_RUN) -log $(BUILD)/gds.log flow/gds.tcl > /dev/null
+
+gds: $(BUILD)/6_final.gds
+
+# checks
+check-floorplan: $(BUILD)/3_place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
+		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/3_place.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
+		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
+
+signoff-early: $(BUILD)/3_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/3_place.def
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,96 @@
+set stage_input $::env(BUILD_DIR)/3_place.odb
+source [file dirname [info script]]/setup.tcl
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+# The kit's clock wire figure is that of a thin layer, while the tree is routed on M4 and up.
+set_wire_rc -clock -layer M5
+
+# The tree builder would give the macros a tree of their own, clocked apart from their registers. Their clock
+# pins leave the tree now and join a register leaf beside them once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+            lappend macro_clocks $iterm [$iterm getNet] [lrange [$iterm getAvgXY] 1 2]
+            $iterm disconnect
+        }
+    }
+}
+
+# clock tree
+set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -no_inverters
+
+# The root net of each tree, through buffers alone, or empty behind a gate.
+proc clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# register clock pins by the root of their tree
+set roots {}
+set sinks {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $roots $net]} {
+        dict set roots $net [clock_root $net]
+    }
+    dict lappend sinks $net [$inst getLocation]
+}
+
+# macro clock pins onto the nearest leaf of their own clock net
+foreach {iterm original location} $macro_clocks {
+    lassign $location x y
+    set best ""
+    set distance 1e18
+    dict for {net points} $sinks {
+        if {[dict get $roots $net] ne $original} continue
+        foreach point $points {
+            set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$d < $distance} {
+                set distance $d
+                set best $net
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of [$original getName] for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts "cts: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$distance / $dbu}]] um from a register"
+}
+
+# timing after the tree, with port budgets against the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -corner fast > $reports/cts_hold.rpt
+report_worst_slack -max > $reports/cts_summary.rpt
+report_worst_slack -min >> $reports/cts_summary.rpt
+report_tns >> $reports/cts_summary.rpt
+report_design_area >> $reports/cts_summary.rpt
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def

@@ -1,0 +1,136 @@
+source [file dirname [info script]]/setup.tcl
+
+# area to place, with every flop counted at the size of its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(S?L)$} [$master getName] -> drive vt]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# outline
+# The margin is a common multiple of the row height and the M4 pitch, so that rows and tracks line up.
+set utilization 0.63
+set aspect 1.6
+set margin 2.16
+set row_height 0.27
+set site_width 0.054
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 6.4 * $core_area)) / 3.2}]
+set rows [expr {round($height / $row_height)}]
+set height [expr {$rows * $row_height}]
+set sites [expr {round(($aspect * ($height + 2 * $margin) - 2 * $margin) / $site_width)}]
+set width [expr {$sites * $site_width}]
+puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2,\
+      core [format %.3f $width] x [format %.3f $height] um, [format %.2f [expr {100 * ($cell_area + $macro_area) / $width / $height}]]%"
+
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
+source $platform/openRoad/make_tracks.tcl
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+
+# The macros' pins lie on M4, so each macro moves inward just enough to put their centres on the M4 tracks.
+proc on_track {inst y orient toward} {
+    set master [$inst getMaster]
+    set height [expr {double([$master getHeight]) / $::dbu}]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set box [[lindex [$mterm getMPins] 0] getBBox]
+            set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+            break
+        }
+    }
+    if {$orient in {MX R180}} {
+        set centre [expr {$height - $centre}]
+    }
+    set steps [expr {($y + $centre - 0.012) / 0.048}]
+    set steps [expr {$toward eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+    set track [expr {0.012 + 0.048 * $steps}]
+    expr {round(($track - $centre) * 1000) / 1000.0}
+}
+
+# window banks
+# Bank N holds word parity N/8 and row N%8: even words in the north row and odd words in the south row, each row
+# as four pairs whose pins face one channel. Back-to-back pairs abut.
+set bank_width 16.72
+set bank_height 84.0
+set channel 18.0
+set band [expr {$height - 2 * $bank_height}]
+if {$band < $channel} {
+    error "floorplan: core height [format %.2f $height] um leaves [format %.2f $band] um between the bank rows"
+}
+set banks 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {![regexp {g_bank\W*(\d+)} [$inst getName] -> number]} {
+        error "floorplan: no bank number in [$inst getName]"
+    }
+    set slot [expr {$number % 8}]
+    set pair [expr {$slot / 2}]
+    set x [expr {$core_lx + $pair * (2 * $bank_width + $channel)}]
+    if {$slot % 2} {
+        set x [expr {$x + $bank_width + $channel}]
+    }
+    if {$number < 8} {
+        set orient [expr {$slot % 2 ? "MX" : "R180"}]
+        set y [on_track $inst [expr {$core_uy - $bank_height}] $orient down]
+    } else {
+        set orient [expr {$slot % 2 ? "R0" : "MY"}]
+        set y [on_track $inst $core_ly $orient up]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    incr banks
+}
+if {$banks != 16} {
+    error "floorplan: found $banks window banks"
+}
+set window_ux [expr {$core_lx + 4 * (2 * $bank_width + $channel)}]
+
+# source buffer, at the north edge under the source link pins
+set source_width 8.36
+set source_height 28.0
+set logic_width [expr {$core_ux - $window_ux}]
+set source_x [expr {$window_ux + 0.70 * $logic_width - $source_width / 2}]
+set source_x [expr {$site_width * round($source_x / $site_width)}]
+set sources 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    set y [on_track $inst [expr {$core_uy - $source_height}] MX down]
+    place_macro -macro_name [$inst getName] -location [list $source_x $y] -orientation MX -exact
+    $inst setPlacementStatus FIRM
+    incr sources
+}
+if {$sources != 1} {
+    error "floorplan: found $sources source buffers"
+}
+
+# rows and taps
+# Rows start 2 um from a macro. A row piece under 14 um would get no tap, so none is kept.
+set halo 2.0
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# pins
+source [file dirname [info script]]/pins.tcl
+
+# power grid
+source [file dirname [info script]]/power.tcl
+
+# scan flops
+source [file dirname [info script]]/scan_swap.tcl
+
+report_design_area
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

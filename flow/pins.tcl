@@ -1,0 +1,59 @@
+set die [$block getDieArea]
+set die_lx [expr {double([$die xMin]) / $dbu}]
+set die_ly [expr {double([$die yMin]) / $dbu}]
+set die_ux [expr {double([$die xMax]) / $dbu}]
+set die_uy [expr {double([$die yMax]) / $dbu}]
+
+# Spreads the ports evenly over one stretch of an edge, in bit order, taking the layers in turn.
+proc place_edge_pins {patterns edge from to layers} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    set names [lsort -dictionary $names]
+    set step [expr {($to - $from) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set along [expr {$from + ($index + 0.5) * $step}]
+        switch $edge {
+            north { set location [list $along $::die_uy] }
+            south { set location [list $along $::die_ly] }
+            east { set location [list $::die_ux $along] }
+            west { set location [list $::die_lx $along] }
+        }
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# north, seed link west of the source link, which lies over the source buffer
+set source_center [expr {$source_x + $source_width / 2}]
+place_edge_pins {src_valid src_ready src_data[*]} north [expr {$source_center - 24}] [expr {$source_center + 24}] {M5 M7}
+place_edge_pins {seed_valid seed_ready seed_data[*]} north [expr {$window_ux + 4}] [expr {$source_center - 28}] {M5 M7}
+
+# west, reconstruction link into the band between the bank rows
+set band_ly [expr {$core_ly + $bank_height + $halo}]
+set band_uy [expr {$core_uy - $bank_height - $halo}]
+place_edge_pins {rec_valid rec_addr[*] rec_ptr[*] rec_data[*]} west $band_ly $band_uy {M4 M6}
+
+# east, mode decision link
+set east_middle [expr {($core_ly + $core_uy) / 2}]
+place_edge_pins {md_ready md_valid md_data[*]} east [expr {$east_middle - 30}] [expr {$east_middle + 30}] {M4 M6}
+
+# south, ring at the west of the logic region, clocks and resets in its middle, scan at its east
+set south_step [expr {$logic_width / 7}]
+place_edge_pins {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]} south \
+    [expr {$window_ux + 2}] [expr {$window_ux + 3 * $south_step}] {M5 M7}
+place_edge_pins {ring_rst_n ring_clk clk rst_n test_mode} south \
+    [expr {$window_ux + 3 * $south_step}] [expr {$window_ux + 4 * $south_step}] {M5}
+place_edge_pins {scan_en scan_in[*] scan_out[*]} south \
+    [expr {$window_ux + 4 * $south_step}] [expr {$core_ux - 2}] {M5 M7}
+
+foreach bterm [$block getBTerms] {
+    if {![llength [$bterm getBPins]]} {
+        error "pins: [$bterm getName] has no edge"
+    }
+}
