@@ -16,7 +16,7 @@ FLOORPLAN_FILES := flow/floorplan.tcl flow/pins.tcl flow/power.tcl flow/scan_swa
 PLACE_FILES := flow/place.tcl flow/scan_stitch.tcl
 CTS_FILES := flow/cts.tcl
 ROUTE_FILES := flow/route.tcl
-GDS_FILES := flow/gds.tcl
+GDS_FILES := flow/gds.py
 
 .PHONY: all synth floorplan place cts route gds signoff-early check-floorplan clean FORCE
 all: route
@@ -81,7 +81,7 @@ $(BUILD)/gds.sum: $(BUILD)/route.sum FORCE
 	$(call content_sum,$< $(GDS_FILES),$(LAYOUT_VERSION))
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.sum $(BUILD)/5_route.odb
-	$(LAYOUT_RUN) -log $(BUILD)/gds.log flow/gds.tcl > /dev/null
+	klayout -zz -r flow/gds.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 
 gds: $(BUILD)/6_final.gds
 

@@ -22,7 +22,6 @@ set_timing_derate -late 1.05 -net_delay
 set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
-set_timing_derate -early 0.90 -cell_check $typical_only
 set_timing_derate -late 1.10 -cell_check $typical_only
 
 # modes
