@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 TOP := epazote_ibc
 LANES ?= 8
 THREADS ?= 8
@@ -5,7 +7,7 @@ BUILD ?= build/$(TOP)
 SDC := constraints/$(TOP).sdc
 RTL_FILES ?= $(filter-out rtl/ibc_clock_gate.v,$(sort $(wildcard rtl/*.v))) flow/ibc_clock_gate.v
 
-include tools/tools.mk
+include $(sort $(wildcard tools/*.mk))
 
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC))
