@@ -66,8 +66,9 @@ proc on_track {inst y orient toward} {
 set bank_width 16.72
 set bank_height 84.0
 set channel 18.0
+set halo 2.0
 set band [expr {$height - 2 * $bank_height}]
-if {$band < $channel} {
+if {$band < 2 * $halo + $row_height} {
     error "floorplan: core height [format %.2f $height] um leaves [format %.2f $band] um between the bank rows"
 }
 set banks 0
@@ -118,7 +119,6 @@ if {$sources != 1} {
 
 # rows and taps
 # Rows start 2 um from a macro. A row piece under 14 um would get no tap, so none is kept.
-set halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 

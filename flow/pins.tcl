@@ -34,10 +34,9 @@ set source_center [expr {$source_x + $source_width / 2}]
 place_edge_pins {src_valid src_ready src_data[*]} north [expr {$source_center - 24}] [expr {$source_center + 24}] {M5 M7}
 place_edge_pins {seed_valid seed_ready seed_data[*]} north [expr {$window_ux + 4}] [expr {$source_center - 28}] {M5 M7}
 
-# west, reconstruction link into the band between the bank rows
-set band_ly [expr {$core_ly + $bank_height + $halo}]
-set band_uy [expr {$core_uy - $bank_height - $halo}]
-place_edge_pins {rec_valid rec_addr[*] rec_ptr[*] rec_data[*]} west $band_ly $band_uy {M4 M6}
+# west, reconstruction link on M6, which passes over the banks, centred on the band between the bank rows
+set band_middle [expr {($core_ly + $core_uy) / 2}]
+place_edge_pins {rec_valid rec_addr[*] rec_ptr[*] rec_data[*]} west [expr {$band_middle - 30}] [expr {$band_middle + 30}] {M6}
 
 # east, mode decision link
 set east_middle [expr {($core_ly + $core_uy) / 2}]

@@ -35,3 +35,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 write_db $build/3_place.odb
 write_def $build/3_place.def
+
+# congestion of this placement, from a trial global route that is not kept
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
