@@ -99,6 +99,31 @@ module ibc_step_control #(
     reg  [5:0]  slot_quadrant;
     reg  [23:0] slot_mask;
 
+    // a fourth copy of slot 0 keeps every read in range for a two-bit slot index
+    wire [3:0]  slot_active_padded;
+    wire [7:0]  slot_block_padded;
+    wire [7:0]  slot_seed_padded;
+    wire [63:0] slot_center_x_padded;
+    wire [63:0] slot_center_y_padded;
+    wire [91:0] slot_center_cost_padded;
+    wire [15:0] slot_steps_padded;
+    wire [3:0]  slot_center_pass_padded;
+    wire [3:0]  slot_second_pass_padded;
+    wire [7:0]  slot_quadrant_padded;
+    wire [31:0] slot_mask_padded;
+
+    assign slot_active_padded = {slot_active[0], slot_active};
+    assign slot_block_padded = {slot_block[1:0], slot_block};
+    assign slot_seed_padded = {slot_seed[1:0], slot_seed};
+    assign slot_center_x_padded = {slot_center_x[15:0], slot_center_x};
+    assign slot_center_y_padded = {slot_center_y[15:0], slot_center_y};
+    assign slot_center_cost_padded = {slot_center_cost[22:0], slot_center_cost};
+    assign slot_steps_padded = {slot_steps[3:0], slot_steps};
+    assign slot_center_pass_padded = {slot_center_pass[0], slot_center_pass};
+    assign slot_second_pass_padded = {slot_second_pass[0], slot_second_pass};
+    assign slot_quadrant_padded = {slot_quadrant[1:0], slot_quadrant};
+    assign slot_mask_padded = {slot_mask[7:0], slot_mask};
+
     // the next slot's block
     wire [1:0]  next_block;
     wire [8:0]  next_block_x;
@@ -109,7 +134,7 @@ module ibc_step_control #(
     wire [9:0]  next_tile_h8;
     wire [5:0]  next_source_base;
 
-    assign next_block = slot_block[next_slot * 2 +: 2];
+    assign next_block = slot_block_padded[next_slot * 2 +: 2];
     assign next_block_x = block_record[next_block * RECORD + FIELD_X +: 9];
     assign next_block_y = block_record[next_block * RECORD + FIELD_Y +: 12];
     assign next_size16 = block_record[next_block * RECORD + FIELD_SIZE];
@@ -174,16 +199,16 @@ module ibc_step_control #(
     wire [22:0] decision_cost;
     wire [2:0]  decision_index;
 
-    assign update_center_x = slot_center_x[next_slot * 16 +: 16];
-    assign update_center_y = slot_center_y[next_slot * 16 +: 16];
-    assign update_center_cost = slot_center_cost[next_slot * 23 +: 23];
-    assign update_steps = slot_steps[next_slot * 4 +: 4];
+    assign update_center_x = slot_center_x_padded[next_slot * 16 +: 16];
+    assign update_center_y = slot_center_y_padded[next_slot * 16 +: 16];
+    assign update_center_cost = slot_center_cost_padded[next_slot * 23 +: 23];
+    assign update_steps = slot_steps_padded[next_slot * 4 +: 4];
     assign update_steps_next = update_steps + 4'd1;
-    assign update_center_pass = slot_center_pass[next_slot];
-    assign update_second_pass = slot_second_pass[next_slot];
-    assign update_quadrant = slot_quadrant[next_slot * 2 +: 2];
+    assign update_center_pass = slot_center_pass_padded[next_slot];
+    assign update_second_pass = slot_second_pass_padded[next_slot];
+    assign update_quadrant = slot_quadrant_padded[next_slot * 2 +: 2];
     assign update_last_quadrant = !next_size16 || update_quadrant == 2'd3;
-    assign update_pass_ends = update_now && slot_active[next_slot] && update_last_quadrant;
+    assign update_pass_ends = update_now && slot_active_padded[next_slot] && update_last_quadrant;
     assign update_step_ends = update_pass_ends && (update_center_pass || LANES == 8 || update_second_pass);
 
     // winner offset
@@ -215,7 +240,7 @@ module ibc_step_control #(
     assign seed_costed = update_step_ends && update_center_pass;
     assign seed_limit = (seed_costed && next_step_limit == 4'd0) || (seed_moves && update_steps_next == next_step_limit);
     assign seed_ends = seed_limit || (update_step_ends && !update_center_pass && !decision_beats_center);
-    assign slot_free = !slot_active[next_slot] || seed_ends;
+    assign slot_free = !slot_active_padded[next_slot] || seed_ends;
     assign take_now = update_now && slot_free && take_available;
 
     // readiness and areas of the prepared unit
@@ -253,7 +278,7 @@ module ibc_step_control #(
     always @(posedge pipeline_clk) begin
         if (seed_ends || issue_drop) begin
             end_block <= next_block;
-            end_seed <= slot_seed[next_slot * 2 +: 2];
+            end_seed <= slot_seed_padded[next_slot * 2 +: 2];
             end_costed <= !issue_drop;
             end_cost <= (seed_moves || seed_costed) ? decision_cost : update_center_cost;
             end_x <= seed_moves ? winner_x : update_center_x;
@@ -281,7 +306,7 @@ module ibc_step_control #(
             slot_center_pass[next_slot] <= 1'b1;
             slot_second_pass[next_slot] <= 1'b0;
             slot_quadrant[next_slot * 2 +: 2] <= 2'd0;
-        end else if (update_now && slot_active[next_slot]) begin
+        end else if (update_now && slot_active_padded[next_slot]) begin
             if (!update_last_quadrant) begin
                 slot_quadrant[next_slot * 2 +: 2] <= update_quadrant + 2'd1;
             end else begin
@@ -326,9 +351,16 @@ module ibc_step_control #(
                 end
             end
 
-            assign pass_best_found = found[compare_slot];
-            assign pass_best_cost = cost[compare_slot * 23 +: 23];
-            assign pass_best_index = index[compare_slot * 3 +: 3];
+            wire [3:0]  found_padded;
+            wire [91:0] cost_padded;
+            wire [11:0] index_padded;
+
+            assign found_padded = {found[0], found};
+            assign cost_padded = {cost[22:0], cost};
+            assign index_padded = {index[2:0], index};
+            assign pass_best_found = found_padded[compare_slot];
+            assign pass_best_cost = cost_padded[compare_slot * 23 +: 23];
+            assign pass_best_index = index_padded[compare_slot * 3 +: 3];
         end else begin : g_no_pass_best
             assign pass_best_found = 1'b0;
             assign pass_best_cost = 23'd0;
@@ -412,9 +444,9 @@ module ibc_step_control #(
     wire [15:0] prepare_origin_x;
     wire [15:0] prepare_origin_y;
 
-    assign prepare_center_pass = slot_center_pass[next_slot];
-    assign prepare_second_pass = slot_second_pass[next_slot];
-    assign prepare_quadrant = slot_quadrant[next_slot * 2 +: 2];
+    assign prepare_center_pass = slot_center_pass_padded[next_slot];
+    assign prepare_second_pass = slot_second_pass_padded[next_slot];
+    assign prepare_quadrant = slot_quadrant_padded[next_slot * 2 +: 2];
     assign prepare_last_quadrant = !next_size16 || prepare_quadrant == 2'd3;
     assign prepare_candidates = prepare_center_pass ? 8'h01 : LANES == 8 ? 8'hff : prepare_second_pass ? 8'hf0 : 8'h0f;
     assign prepare_origin_x = update_center_x + {15'd0, prepare_center_pass};
@@ -445,7 +477,7 @@ module ibc_step_control #(
         if (!rst_n) begin
             prepared_valid <= 1'b0;
         end else if (prepare_now) begin
-            prepared_valid <= slot_active[next_slot];
+            prepared_valid <= slot_active_padded[next_slot];
         end
     end
 
@@ -453,7 +485,7 @@ module ibc_step_control #(
         if (prepare_now) begin
             prepared_slot <= next_slot;
             prepared_block <= next_block;
-            prepared_seed <= slot_seed[next_slot * 2 +: 2];
+            prepared_seed <= slot_seed_padded[next_slot * 2 +: 2];
             prepared_center_pass <= prepare_center_pass;
             prepared_second_pass <= prepare_second_pass;
             prepared_first_quadrant <= prepare_quadrant == 2'd0;
@@ -602,7 +634,7 @@ module ibc_step_control #(
 
     assign rate_start = control_lanes[0] && control_lanes[3:1] == 3'd7 && control_lanes[8];
     assign rate_slot = control_lanes[6:5];
-    assign rate_block = slot_block[rate_slot * 2 +: 2];
+    assign rate_block = slot_block_padded[rate_slot * 2 +: 2];
 
     ibc_step_rate #(
         .LANES(LANES)
@@ -612,10 +644,10 @@ module ibc_step_control #(
         .test_enable(test_enable),
         .stall(stall),
         .start(rate_start),
-        .center_x(slot_center_x[rate_slot * 16 +: 16]),
-        .center_y(slot_center_y[rate_slot * 16 +: 16]),
-        .center_pass(slot_center_pass[rate_slot]),
-        .second_pass(slot_second_pass[rate_slot]),
+        .center_x(slot_center_x_padded[rate_slot * 16 +: 16]),
+        .center_y(slot_center_y_padded[rate_slot * 16 +: 16]),
+        .center_pass(slot_center_pass_padded[rate_slot]),
+        .second_pass(slot_second_pass_padded[rate_slot]),
         .predicted_x(block_record[rate_block * RECORD + FIELD_PREDICTED_X +: 16]),
         .predicted_y(block_record[rate_block * RECORD + FIELD_PREDICTED_Y +: 16]),
         .lambda(block_record[rate_block * RECORD + FIELD_LAMBDA +: 16]),
@@ -628,8 +660,8 @@ module ibc_step_control #(
     wire [LANES-1:0] lane_mask;
 
     assign lane_slot = lane_satd_slot[1:0];
-    assign lane_slot_mask = slot_mask[lane_slot * 8 +: 8];
-    assign lane_mask = (LANES == 4 && slot_second_pass[lane_slot]) ? lane_slot_mask[7:8-LANES] : lane_slot_mask[LANES-1:0];
+    assign lane_slot_mask = slot_mask_padded[lane_slot * 8 +: 8];
+    assign lane_mask = (LANES == 4 && slot_second_pass_padded[lane_slot]) ? lane_slot_mask[7:8-LANES] : lane_slot_mask[LANES-1:0];
 
     ibc_step_compare #(
         .LANES(LANES)
@@ -643,8 +675,8 @@ module ibc_step_control #(
         .lane_slot(lane_slot),
         .lane_mask(lane_mask),
         .penalty(penalty),
-        .center_cost(slot_center_cost[compare_slot * 23 +: 23]),
-        .second_pass(slot_second_pass[compare_slot]),
+        .center_cost(slot_center_cost_padded[compare_slot * 23 +: 23]),
+        .second_pass(slot_second_pass_padded[compare_slot]),
         .pass_best_found(pass_best_found),
         .pass_best_cost(pass_best_cost),
         .pass_best_index(pass_best_index),
@@ -676,11 +708,17 @@ module ibc_step_control #(
     reg  [23:0] turnaround_count;
     reg  [7:0]  turnaround_max;
 
+    wire [3:0]  turnaround_running_padded;
+    wire [31:0] turnaround_count_padded;
+
+    assign turnaround_running_padded = {turnaround_running[0], turnaround_running};
+    assign turnaround_count_padded = {turnaround_count[7:0], turnaround_count};
+
     wire        turnaround_capture;
     wire [7:0]  turnaround_measured;
 
-    assign turnaround_capture = issue_valid && phase[2:0] == 3'd0 && turnaround_running[issue_slot];
-    assign turnaround_measured = turnaround_count[issue_slot * 8 +: 8] == 8'hff ? 8'hff : turnaround_count[issue_slot * 8 +: 8] + 8'd1;
+    assign turnaround_capture = issue_valid && phase[2:0] == 3'd0 && turnaround_running_padded[issue_slot];
+    assign turnaround_measured = turnaround_count_padded[issue_slot * 8 +: 8] == 8'hff ? 8'hff : turnaround_count_padded[issue_slot * 8 +: 8] + 8'd1;
 
     genvar slot;
     generate
