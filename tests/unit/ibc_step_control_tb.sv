@@ -169,10 +169,18 @@ module ibc_step_control_tb;
         sr = floor_div64(y1);
         sc = floor_div64(x1);
         w = (block_tile_w8[b] + 7) / 8;
-        if (x0 < 0 || y0 < 0 || x1 >= 8 * block_tile_w8[b] || y1 >= 8 * block_tile_h8[b]) return 0;
-        if (x1 > 511 || floor_div64(y0) < ar - 1) return 0;
-        if (!(sr * w + sc < ar * w + ac - 4)) return 0;
-        if (!(sr <= ar && sc < ac - 4 + 5 * (ar - sr))) return 0;
+        if (x0 < 0 || y0 < 0 || x1 >= 8 * block_tile_w8[b] || y1 >= 8 * block_tile_h8[b]) begin
+            return 0;
+        end
+        if (x1 > 511 || floor_div64(y0) < ar - 1) begin
+            return 0;
+        end
+        if (!(sr * w + sc < ar * w + ac - 4)) begin
+            return 0;
+        end
+        if (!(sr <= ar && sc < ac - 4 + 5 * (ar - sr))) begin
+            return 0;
+        end
         return 1;
     endfunction
 
@@ -200,7 +208,9 @@ module ibc_step_control_tb;
             corner_x = block_x[b] + dx + ((corner & 1) ? n - 1 : 0);
             corner_y = block_y[b] + dy + ((corner & 2) ? n - 1 : 0);
             area = (((corner_y >> 6) & 1) << 3) | ((corner_x >> 6) & 7);
-            if ((unmarked_areas >> area) & 1) hit = 1;
+            if ((unmarked_areas >> area) & 1) begin
+                hit = 1;
+            end
         end
         return hit;
     endfunction
@@ -209,10 +219,14 @@ module ibc_step_control_tb;
         int magnitude;
         int top;
         magnitude = absolute(difference);
-        if (magnitude == 0) return 1;
+        if (magnitude == 0) begin
+            return 1;
+        end
         top = 0;
         for (int bit_index = 0; bit_index < 17; bit_index++) begin
-            if ((magnitude >> bit_index) & 1) top = bit_index;
+            if ((magnitude >> bit_index) & 1) begin
+                top = bit_index;
+            end
         end
         return 2 * top + 3;
     endfunction
@@ -221,7 +235,9 @@ module ibc_step_control_tb;
         int value;
         value = block_scale[b] * (absolute(dx - block_target_x[b]) + absolute(dy - block_target_y[b]));
         value = value + (((dx * 5 + dy * 3 + b) & 3) * block_noise[b]);
-        if (value > 4194303) value = 4194303;
+        if (value > 4194303) begin
+            value = 4194303;
+        end
         return value;
     endfunction
 
@@ -260,7 +276,9 @@ module ibc_step_control_tb;
         best_x = 0;
         best_y = 0;
         for (int seed = 0; seed < block_count[b]; seed++) begin
-            if (!seed_is_legal[b][seed]) continue;
+            if (!seed_is_legal[b][seed]) begin
+                continue;
+            end
             if (touches_unmarked(b, seed_x[b][seed], seed_y[b][seed])) begin
                 count_dropped++;
                 continue;
@@ -289,19 +307,25 @@ module ibc_step_control_tb;
                         continue;
                     end
                     candidate_cost = cost_of(b, candidate_x, candidate_y);
-                    if (winner >= 0 && candidate_cost == winner_cost) count_ties++;
+                    if (winner >= 0 && candidate_cost == winner_cost) begin
+                        count_ties++;
+                    end
                     if (winner < 0 || candidate_cost < winner_cost) begin
                         winner = neighbor;
                         winner_cost = candidate_cost;
                     end
                 end
-                if (winner < 0 || winner_cost >= center_cost) break;
+                if (winner < 0 || winner_cost >= center_cost) begin
+                    break;
+                end
                 center_x = center_x + offset_x(winner);
                 center_y = center_y + offset_y(winner);
                 center_cost = winner_cost;
                 steps++;
                 count_steps++;
-                if (steps == block_limit[b]) count_limit++;
+                if (steps == block_limit[b]) begin
+                    count_limit++;
+                end
             end
             if (!best_has || center_cost < best_cost) begin
                 best_has = 1;
@@ -339,7 +363,9 @@ module ibc_step_control_tb;
         block_x[b] = random_below(8 * block_tile_w8[b] / n) * n;
         ac = block_x[b] / 64;
         block_count[b] = random_below(6);
-        if (block_count[b] > 4) block_count[b] = 4;
+        if (block_count[b] > 4) begin
+            block_count[b] = 4;
+        end
         block_tag[b] = b % 64;
         block_lambda[b] = random_below(3) == 0 ? 0 : random_below(4) == 0 ? 65535 : random_below(2000);
         block_limit[b] = random_below(5) == 0 ? 0 : random_below(4) == 0 ? 15 : 1 + random_below(8);
@@ -368,7 +394,9 @@ module ibc_step_control_tb;
         block_target_y[b] = seed_y[b][random_below(4)] + random_below(21) - 10;
         block_pdx[b] = seed_x[b][random_below(4)] + random_below(9) - 4;
         block_pdy[b] = seed_y[b][random_below(4)] + random_below(9) - 4;
-        if (ac < 1) block_pdx[b] = block_pdx[b] + 300;
+        if (ac < 1) begin
+            block_pdx[b] = block_pdx[b] + 300;
+        end
     endtask
 
     // block table, source store and readiness
@@ -458,7 +486,9 @@ module ibc_step_control_tb;
 
     function automatic int entry_of_word(input int word);
         for (int entry = 0; entry < 4; entry++) begin
-            if (entry_used[entry] && entry_allocated[entry] && ((word - source_base[entry * 6 +: 6]) & 63) < block_words(entry_block[entry])) return entry;
+            if (entry_used[entry] && entry_allocated[entry] && ((word - source_base[entry * 6 +: 6]) & 63) < block_words(entry_block[entry])) begin
+                return entry;
+            end
         end
         return -1;
     endfunction
@@ -490,7 +520,9 @@ module ibc_step_control_tb;
         logic [6:0] sampled_read_row;
         logic [5:0] sampled_read_word;
 
-        if (!$value$plusargs("seed=%d", random_state)) random_state = 1;
+        if (!$value$plusargs("seed=%d", random_state)) begin
+            random_state = 1;
+        end
         unmarked_areas = 16'h0020 << random_below(2);
         plan_total = 0;
         for (int b = 0; b < BLOCKS; b++) begin
@@ -595,7 +627,7 @@ module ibc_step_control_tb;
                 idle_cycles = 0;
             end
 
-            // block table: release of the oldest entry
+            // release of the oldest entry
             if (sampled_release) begin
                 if (!entry_used[oldest_entry] || !block_valid[oldest_entry] || !slot_loaded[oldest_entry]) begin
                     $display("release of entry %0d that is not ready", oldest_entry);
@@ -610,7 +642,7 @@ module ibc_step_control_tb;
                 releases_since_clear++;
             end
 
-            // block table: fill in order
+            // block table filled in order
             if (!entry_used[fill_entry] && fill_next < BLOCKS) begin
                 entry_used[fill_entry] = 1;
                 entry_block[fill_entry] = fill_next;
@@ -623,7 +655,7 @@ module ibc_step_control_tb;
                 fill_next++;
                 fill_entry = (fill_entry + 1) % 4;
             end
-            // entries become valid in block order, as the intake checks them in order
+            // entries valid in block order
             if (entry_used[validate_entry] && entry_block[validate_entry] == validate_next) begin
                 if (entry_delay[validate_entry] == 0) begin
                     block_valid[validate_entry] <= 1'b1;
@@ -634,7 +666,7 @@ module ibc_step_control_tb;
                 end
             end
 
-            // source store: allocate in block order while words are free, load after a delay
+            // source words allocated in block order and loaded later
             if (entry_used[allocate_entry] && !entry_allocated[allocate_entry] && free_words >= block_words(entry_block[allocate_entry])) begin
                 entry_allocated[allocate_entry] = 1;
                 entry_load_delay[allocate_entry] = 4 + random_below(40);
@@ -645,12 +677,15 @@ module ibc_step_control_tb;
             end
             for (int entry_index = 0; entry_index < 4; entry_index++) begin
                 if (entry_allocated[entry_index] && !slot_loaded[entry_index]) begin
-                    if (entry_load_delay[entry_index] == 0) slot_loaded[entry_index] <= 1'b1;
-                    else entry_load_delay[entry_index]--;
+                    if (entry_load_delay[entry_index] == 0) begin
+                        slot_loaded[entry_index] <= 1'b1;
+                    end else begin
+                        entry_load_delay[entry_index]--;
+                    end
                 end
             end
 
-            // reconstruction pointer: now and then drop behind and catch up, to raise readiness stalls
+            // reconstruction pointer, now and then dropped behind to raise readiness stalls
             if (pointer_wait > 0) begin
                 pointer_wait--;
             end else if (rec_ptr_q != 8'(pointer_target)) begin
@@ -668,21 +703,25 @@ module ibc_step_control_tb;
             // other stall causes and the counter clear
             cause_collision <= random_below(40) == 0;
             md_ready <= random_below(10) < 7;
-            if (cfg_clear) releases_since_clear = 0;
+            if (cfg_clear) begin
+                releases_since_clear = 0;
+            end
             cfg_clear <= 1'b0;
             if (!cleared && results_seen == BLOCKS / 2) begin
                 cfg_clear <= 1'b1;
                 cleared = 1;
             end
 
-            // unstalled edge: read requests, lane control and lane results move on
+            // read requests, lane control and lane results on an unstalled edge
             if (!sampled_stall) begin
                 tick++;
 
                 for (int stage = 5; stage > 0; stage--) begin
                     pipe_valid[stage] = pipe_valid[stage - 1];
                     pipe_slot[stage] = pipe_slot[stage - 1];
-                    for (int lane = 0; lane < 8; lane++) pipe_satd[stage][lane] = pipe_satd[stage - 1][lane];
+                    for (int lane = 0; lane < 8; lane++) begin
+                        pipe_satd[stage][lane] = pipe_satd[stage - 1][lane];
+                    end
                 end
                 pipe_valid[0] = 0;
 
@@ -703,9 +742,13 @@ module ibc_step_control_tb;
                         word_offset = (request_word[2] - source_base[entry * 6 +: 6]) & 63;
                         observed_quadrant = block_size16[unit_block] ? ((word_offset >> 4) << 1) | (word_offset & 1) : 0;
                         unit_origin_x = (request_x[2] - block_x[unit_block] - 8 * (observed_quadrant & 1)) & 511;
-                        if (unit_origin_x >= 256) unit_origin_x = unit_origin_x - 512;
+                        if (unit_origin_x >= 256) begin
+                            unit_origin_x = unit_origin_x - 512;
+                        end
                         unit_origin_y = (request_row[2] - block_y[unit_block] - 8 * (observed_quadrant >> 1)) & 127;
-                        if (unit_origin_y >= 64) unit_origin_y = unit_origin_y - 128;
+                        if (unit_origin_y >= 64) begin
+                            unit_origin_y = unit_origin_y - 128;
+                        end
                         unit_capture_edge = request_edge[2];
 
                         if (slot_unit[sampled_lane_control[6:5]] == slot_units[sampled_lane_control[6:5]]) begin
@@ -798,8 +841,11 @@ module ibc_step_control_tb;
         $display("blocks %0d, seeds refined %0d, dropped %0d, winning steps %0d, ended at the limit %0d, masked neighbors %0d, neighbor ties %0d", BLOCKS, plan_total, count_dropped, count_steps, count_limit, count_masked, count_ties);
         $display("lane_busy %0d work_cycles %0d stall_cycles %0d since the clear", lane_busy, work_cycles, stall_cycles);
         $display("FIGURE turnaround_cycles %0d", turnaround_worst);
-        if (errors == 0) $display("BENCH PASS");
-        else $display("BENCH FAIL");
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
         $finish;
     end
 

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds and runs the step control unit bench at 8 and 4 lanes; fails if either run fails.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_step_control}
