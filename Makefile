@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 TOP := epazote_ibc
-LANES ?= 8
+LANES ?= 4
 THREADS ?= 8
 BUILD ?= build/$(TOP)
 SDC := constraints/$(TOP).sdc

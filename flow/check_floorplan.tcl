@@ -272,8 +272,9 @@ foreach inst [$block getInsts] {
 set share [expr {100.0 * $slvt / $cells}]
 verdict slvt [expr {$share <= 25.0}] "[format %.1f $share]% of $cells cells"
 
-# The net that drives a pin, back through buffers and inverters.
+# The net that drives a pin, back through buffers and inverters, and the count of inverters passed.
 proc source_net {net} {
+    set inversions 0
     while {1} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -281,8 +282,11 @@ proc source_net {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-            return $net
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName] -> kind]} {
+            return [list $net $inversions]
+        }
+        if {[string match *INV $kind]} {
+            incr inversions
         }
         set net [[$driver findITerm A] getNet]
     }
@@ -324,7 +328,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
     while {1} {
-        set net [source_net $net]
+        set net [lindex [source_net $net] 0]
         if {$net eq $scan_in} break
         set flop ""
         foreach iterm [$net getITerms] {
@@ -339,7 +343,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
         dict set on_chain [$flop getName] $chain
         dict set domains [clock_port [[$flop findITerm CLK] getNet]] 1
-        if {[source_net [[$flop findITerm SE] getNet]] ne $scan_enable} {
+        lassign [source_net [[$flop findITerm SE] getNet]] enable inversions
+        if {$enable ne $scan_enable || $inversions % 2} {
             lappend problems "[$flop getName] shifts without scan_en"
             set chain_ok 0
         }
