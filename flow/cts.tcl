@@ -51,7 +51,10 @@ foreach inst [$block getInsts] {
     dict lappend sinks $net [$inst getLocation]
 }
 
-# macro clock pins onto the nearest leaf of their own clock net
+# Each macro's clock pins get a buffer of their own beside the pins, a twin of the nearest leaf buffer of their
+# own clock and driven by the same net, so that the macro is clocked with the registers around it without
+# loading their leaf.
+set macro_leaves {}
 foreach {iterm original location} $macro_clocks {
     lassign $location x y
     set best ""
@@ -69,9 +72,30 @@ foreach {iterm original location} $macro_clocks {
     if {$best eq ""} {
         error "cts: no leaf of [$original getName] for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$distance / $dbu}]] um from a register"
+    set macro [$iterm getInst]
+    if {![dict exists $macro_leaves [$macro getName]]} {
+        set leaf_buffer ""
+        foreach driver [$best getITerms] {
+            if {[$driver isOutputSignal]} {
+                set leaf_buffer [$driver getInst]
+            }
+        }
+        set index [dict size $macro_leaves]
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        set net [odb::dbNet_create $block clknet_macro_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        set side [expr {[$macro getOrient] in {MY R180} ? 1 : -1}]
+        $buffer setLocation [expr {round($x + $side * 3.0 * $dbu)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        dict set macro_leaves [$macro getName] $net
+        puts "cts: [$macro getName] on [$buffer getName], a twin of [$leaf_buffer getName]"
+    }
+    $iterm connect [dict get $macro_leaves [$macro getName]]
 }
+global_connect
+detailed_placement
 
 # timing after the tree, with port budgets against the registers' mean arrival
 set ::clock_tree_built 1
