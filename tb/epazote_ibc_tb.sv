@@ -103,6 +103,8 @@ module epazote_ibc_tb;
   string test_name;
   int seed;
   bit trace;
+  bit keep_going;
+  int mismatches = 0;
   bit stopped = 1'b0;
   int block_count;
   int op_count;
@@ -155,7 +157,7 @@ module epazote_ibc_tb;
   logic [63:0] md_data_last = '0;
   bit md_check_on = 1'b0;
 
-  longint core_low_from = 3;
+  longint core_low_from = 4;
   longint core_low_to = 1 << 30;
   longint ring_low_from = 3;
   longint ring_low_to = 1 << 30;
@@ -336,9 +338,16 @@ module epazote_ibc_tb;
       fail($sformatf("result %s offered with no block outstanding (next %0d, started %0d)", result_text(md_data),
                      md_next, blocks_started));
     expect_word = case_words[block_base(md_next) + 3];
-    if (md_data !== expect_word[63:0])
-      fail($sformatf("block %0d result mismatch\n  expected %s\n  actual   %s%s", md_next,
-                     result_text(expect_word[63:0]), result_text(md_data), seed_text(md_next)));
+    if (md_data !== expect_word[63:0]) begin
+      string message;
+      message = $sformatf("block %0d result mismatch\n  expected %s\n  actual   %s%s", md_next,
+                          result_text(expect_word[63:0]), result_text(md_data), seed_text(md_next));
+      mismatches++;
+      if (keep_going)
+        $display("cycle %0d: %s", cycle, message);
+      else
+        fail(message);
+    end
     md_next++;
     results_since_clear++;
     if (expect_word[72])
@@ -373,6 +382,9 @@ module epazote_ibc_tb;
 
   always @(negedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
+    if (trace && (ring_in_valid || ring_out_valid || !ring_rst_n))
+      $display("ring cycle %0d: reset %b in %b %08h out %b %08h", ring_cycle, !ring_rst_n, ring_in_valid,
+               ring_in_data, ring_out_valid, ring_out_data);
 
     if (ring_cycle >= ring_low_from && ring_cycle <= ring_low_to && ring_out_valid !== 1'b0)
       fail("ring_out_valid is not low in ring reset");
@@ -1039,6 +1051,7 @@ module epazote_ibc_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    keep_going = $test$plusargs("keep_going");
     void'($urandom(seed));
     $readmemh({"tests/cases/", test_name, ".hex"}, case_words);
     $readmemh("tests/cases/window.hex", window_words);
@@ -1060,9 +1073,6 @@ module epazote_ibc_tb;
 
     // both domains out of reset
     ring_pause = 1'b1;
-    core_low_from = 4;
-    ring_low_from = 3;
-    ring_lost_from = 0;
     wait_ring_cycles(6);
     ring_edge();
     ring_rst_n = 1'b1;
@@ -1160,6 +1170,8 @@ module epazote_ibc_tb;
             check_counters(field16(op, 0), 1'b1);
             if (md_next != block_count)
               fail($sformatf("%0d of %0d results delivered", md_next, block_count));
+            if (mismatches != 0)
+              fail($sformatf("%0d results mismatched", mismatches));
             $display("FIGURE cycles %0d", cycle);
             stopped = 1'b1;
             $display("BENCH PASS");
