@@ -254,8 +254,9 @@ decision link, since neither link marks a block's start. The ring node keeps
 running and answers frames.
 
 A ring reset alone returns the ring registers to their reset values and clears the committed set's valid flag.
-``ring_out_valid`` is low during it, frames that arrive are lost, and after it the node ignores transfers until the
-first cycle without ``ring_in_valid``. The core keeps its configuration set and keeps
+``ring_out_valid`` is low during it and frames that arrive are lost. The node keeps following ``ring_in_valid``
+through the reset, so a frame that starts after an idle cycle, even the first cycle after the reset, is taken, and
+the rest of a frame cut by the reset is ignored. The core keeps its configuration set and keeps
 working. Software must write and commit the whole set again.
 
 Both resets together behave as each alone. The configuration and status crossings recover from a reset of either
@@ -282,8 +283,10 @@ Ring node
 ---------
 
 A frame is two transfers on ``ring_in_valid`` and ``ring_in_data`` in consecutive cycles: a header and a data word.
-A transfer that follows a cycle without ``ring_in_valid`` is a header, and while ``ring_in_valid`` stays high the
-transfers alternate between header and data word.
+A transfer that follows a cycle without ``ring_in_valid`` is a header, whether or not the node was in reset in that
+cycle, and while ``ring_in_valid`` stays high the transfers alternate between header and data word. A transfer that
+follows a valid cycle in which the node was in reset is ignored, and so are the transfers after it until an idle
+cycle.
 
 =======  ========================================================================
 bits     header field
