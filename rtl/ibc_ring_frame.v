@@ -14,20 +14,21 @@ module ibc_ring_frame (
 );
 
     // input register
-    // After a reset, transfers are ignored until the first idle cycle, so that a frame cut by the reset is
-    // never taken for a new one.
+    // The input is followed through a reset, and a burst that was valid in a reset cycle is ignored up to
+    // the next idle cycle, so that the rest of a frame cut by the reset is never taken for a new frame.
     reg        in_valid;
     reg [31:0] in_data;
     reg        aligned;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             in_valid <= 1'b0;
-            aligned <= 1'b0;
-        end else begin
+        else
             in_valid <= ring_in_valid && aligned;
-            aligned <= aligned || !ring_in_valid;
-        end
+    end
+
+    always @(posedge clk) begin
+        aligned <= (aligned && rst_n) || !ring_in_valid;
     end
 
     always @(posedge clk) begin
