@@ -5,7 +5,7 @@ LANES ?= 4
 THREADS ?= 8
 BUILD ?= build/$(TOP)
 SDC := constraints/$(TOP).sdc
-RTL_FILES ?= $(filter-out rtl/ibc_clock_gate.v,$(sort $(wildcard rtl/*.v))) flow/ibc_clock_gate.v
+RTL_FILES ?= $(filter-out rtl/macros/% rtl/ibc_clock_gate.v,$(shell cat rtl/files.f)) flow/ibc_clock_gate.v
 
 include $(sort $(wildcard tools/*.mk))
 

@@ -11,6 +11,9 @@ global_placement -density $density -skip_routability
 # scan chains
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Every port that switches gets a buffer of its own, which sign-off asks for.
+buffer_ports -inputs -outputs
+
 # timed placement
 global_placement -incremental -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
