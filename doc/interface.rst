@@ -48,7 +48,8 @@ The seed and source links transfer a word at every rising ``clk`` edge at which 
 sender must hold valid and data until the transfer. ``seed_ready`` and ``src_ready`` are flop outputs and never
 depend on the same cycle's valid. ``seed_ready`` is low while the core is in reset, until the core has a
 configuration set, and while the block table is full. ``src_ready`` is low while the core is in reset, while the
-next block's header has not been taken, and while the buffer holds two blocks.
+next block's header has not been taken, while the buffer has too few free words for that block, and in the cycle
+after each transfer.
 
 The reconstruction link has no ready. A write is performed one cycle after its transfer.
 
