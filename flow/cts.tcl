@@ -20,8 +20,10 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
+# Registers at the ports must stay within 5% of the period of their mean arrival, tighter than the 60 ps of the
+# core skew, and the bound also holds the skew that later repair may add.
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -no_inverters
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -no_inverters
 
 # The root net of each tree, through buffers alone, or empty behind a gate.
 proc clock_root {net} {
@@ -101,7 +103,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

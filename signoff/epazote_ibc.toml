@@ -44,8 +44,8 @@ reason = "test_mode takes every register's reset straight from its pin"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_frame.config_request", "*u_core.config_acknowledge", "*u_core.status_request", "*u_frame.status_acknowledge", "*u_frame.ring_toggle"]
-reason = "request and acknowledge of the four-phase configuration and status handshakes, and the ring's reset state"
+from = ["*u_frame.config_request", "*u_core.config_acknowledge", "*u_core.status_request", "*u_frame.status_acknowledge"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes"
 
 [[crossing]]
 scheme = "qualified"
