@@ -811,7 +811,7 @@ module epazote_ibc_tb;
     // a frame inside the reset is lost
     for (int i = 1; i <= length + 1; i++) begin
       ring_edge();
-      if (i == 2)
+      if (i == 3)
         ring_resets_asserted++;
       if (i == length)
         ring_rst_n = 1'b1;
@@ -897,7 +897,7 @@ module epazote_ibc_tb;
     end
   endtask
 
-  // the core reset starts once the ring reset has asserted, so the old set cannot cross after it
+  // the core reset starts once the ring registers are cleared, so the old set cannot cross after it
   task automatic both_resets_op(logic [127:0] op);
     int flags;
     flags = field16(op, 2);
