@@ -12,7 +12,7 @@ NEIGHBORS = ((-1, -1), (0, -1), (1, -1), (-1, 0), (1, 0), (-1, 1), (0, 1), (1, 1
 
 LAMBDA_RESET = 64
 STEP_LIMIT_RESET = 8
-TILE_SIZE_RESET = 0x4008
+TILE_SIZE_RESET = 0x02000040
 
 
 def _hadamard(order):
@@ -37,15 +37,19 @@ class Config:
     tile_size: int = TILE_SIZE_RESET
 
     @property
-    def width(self):
-        return self.tile_size & 0xF
+    def width8(self):
+        return self.tile_size & 0x7F
 
     @property
-    def height(self):
-        return (self.tile_size >> 8) & 0x7F
+    def height8(self):
+        return (self.tile_size >> 16) & 0x3FF
+
+    @property
+    def width(self):
+        return (self.width8 + 7) >> 3
 
     def registers(self):
-        return {0x01: self.lambda_ & 0xFFFF, 0x02: self.step_limit & 0xF, 0x03: self.tile_size & 0x7F0F}
+        return {0x01: self.lambda_ & 0xFFFF, 0x02: self.step_limit & 0xF, 0x03: self.tile_size & 0x03FF007F}
 
 
 @dataclass
@@ -105,13 +109,14 @@ def encode_seed_pair(first, second):
 
 # legality and readiness
 
-def legal(bx, by, n, dx, dy, width, height):
+def legal(bx, by, n, dx, dy, width8, height8):
     x0 = bx + dx
     y0 = by + dy
     x1 = x0 + n - 1
     y1 = y0 + n - 1
-    if x0 < 0 or y0 < 0 or x1 >= 64 * width or y1 >= 64 * height:
+    if x0 < 0 or y0 < 0 or x1 >= 8 * width8 or y1 >= 8 * height8:
         return False
+    width = (width8 + 7) >> 3
     active_row = by >> 6
     active_column = bx >> 6
     if x1 > WINDOW_COLUMNS - 1 or (y0 >> 6) < active_row - 1:
@@ -263,7 +268,7 @@ def candidate_cost(block, source, window, config, dx, dy):
 
 def candidate_usable(block, window, config, dx, dy):
     n = block.n
-    if not legal(block.bx, block.by, n, dx, dy, config.width, config.height):
+    if not legal(block.bx, block.by, n, dx, dy, config.width8, config.height8):
         return False
     return window.marked(block.bx + dx, block.by + dy, n)
 
@@ -271,7 +276,7 @@ def candidate_usable(block, window, config, dx, dy):
 def refine_seed(block, index, source, window, config):
     dx, dy = block.seeds[index]
     n = block.n
-    if not legal(block.bx, block.by, n, dx, dy, config.width, config.height):
+    if not legal(block.bx, block.by, n, dx, dy, config.width8, config.height8):
         return SeedResult(index, "illegal", dx, dy)
     if not window.marked(block.bx + dx, block.by + dy, n):
         return SeedResult(index, "unmarked", dx, dy)

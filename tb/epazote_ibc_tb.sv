@@ -204,11 +204,11 @@ module epazote_ibc_tb;
   logic [31:0] ring_frame_header = '0;
   logic [15:0] staged_lambda = 16'd64;
   logic [3:0] staged_step_limit = 4'd8;
-  logic [14:0] staged_tile_size = 15'h4008;
+  logic [31:0] staged_tile_size = 32'h0200_0040;
   bit committed_valid = 1'b0;
   logic [15:0] shadow_lambda = 16'd64;
   logic [3:0] shadow_step_limit = 4'd8;
-  logic [14:0] shadow_tile_size = 15'h4008;
+  logic [31:0] shadow_tile_size = 32'h0200_0040;
   longint counter_quiet_after = 0;
   logic [31:0] counter_seen [10];
 
@@ -361,7 +361,7 @@ module epazote_ibc_tb;
       REG_CONTROL: return {31'd0, committed_valid};
       REG_LAMBDA: return {16'd0, staged_lambda};
       REG_STEP_LIMIT: return {28'd0, staged_step_limit};
-      REG_TILE_SIZE: return {17'd0, staged_tile_size};
+      REG_TILE_SIZE: return staged_tile_size;
       REG_MAX_TURNAROUND, REG_LANE_BUSY, REG_WORK_CYCLES, REG_STALL_CYCLES, REG_BLOCKS_DONE, REG_CORE_STATUS: begin
         unknown = 1'b1;
         return '0;
@@ -375,7 +375,7 @@ module epazote_ibc_tb;
       REG_CONTROL: if (value[0]) committed_valid = 1'b1;
       REG_LAMBDA: staged_lambda = value[15:0];
       REG_STEP_LIMIT: staged_step_limit = value[3:0];
-      REG_TILE_SIZE: staged_tile_size = {value[14:8], 4'd0, value[3:0]};
+      REG_TILE_SIZE: staged_tile_size = {6'd0, value[25:16], 9'd0, value[6:0]};
       default: ;
     endcase
   endtask
@@ -787,7 +787,7 @@ module epazote_ibc_tb;
   task automatic recommit_shadow();
     ring_direct_frame(frame_header(1, REG_LAMBDA, 0), {16'd0, shadow_lambda});
     ring_direct_frame(frame_header(1, REG_STEP_LIMIT, 0), {28'd0, shadow_step_limit});
-    ring_direct_frame(frame_header(1, REG_TILE_SIZE, 0), {17'd0, shadow_tile_size});
+    ring_direct_frame(frame_header(1, REG_TILE_SIZE, 0), shadow_tile_size);
     expect_no_set = 1'b0;
     ring_direct_frame(frame_header(1, REG_CONTROL, 0), 32'd1);
   endtask
@@ -805,7 +805,7 @@ module epazote_ibc_tb;
     ring_lost_to = start + longint'(length) + 2;
     staged_lambda = 16'd64;
     staged_step_limit = 4'd8;
-    staged_tile_size = 15'h4008;
+    staged_tile_size = 32'h0200_0040;
     committed_valid = 1'b0;
 
     // a frame inside the reset is lost
@@ -948,7 +948,7 @@ module epazote_ibc_tb;
     if (mask[1])
       void'(ring_queue(frame_header(1, REG_STEP_LIMIT, 0), 32'(field16(op, 1))));
     if (mask[2])
-      void'(ring_queue(frame_header(1, REG_TILE_SIZE, 0), 32'(field16(op, 2))));
+      void'(ring_queue(frame_header(1, REG_TILE_SIZE, 0), {16'(field16(op, 4)), 16'(field16(op, 2))}));
   endtask
 
   task automatic commit_op(logic [127:0] op);

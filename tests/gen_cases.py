@@ -146,7 +146,7 @@ class Case:
             lambda_ if lambda_ is not None else self.staged.lambda_,
             step_limit if step_limit is not None else self.staged.step_limit,
             tile_size if tile_size is not None else self.staged.tile_size)
-        self.ops.append(op_word(OP_STAGE, values[0], values[1], values[2], mask))
+        self.ops.append(op_word(OP_STAGE, values[0], values[1], values[2] & 0xFFFF, mask, values[2] >> 16))
         self.limit_cycles += 200
 
     def commit(self, clear=False, wait_ring_cycles=16):
@@ -154,7 +154,7 @@ class Case:
         self.ops.append(op_word(OP_COMMIT, int(clear), wait_ring_cycles))
         self.limit_cycles += 20 * wait_ring_cycles + 100
 
-    def configure(self, lambda_, step_limit, tile_size=0x4008, clear=False):
+    def configure(self, lambda_, step_limit, tile_size=0x02000040, clear=False):
         self.stage(lambda_, step_limit, tile_size)
         self.commit(clear)
 
@@ -163,7 +163,7 @@ class Case:
         self.ops.append(op_word(OP_WAIT_IDLE, extra))
         self.limit_cycles += extra + 50
 
-    def core_reset(self, length=4, delay=0, flags=0, during=0, after=ALL_AREAS, offset=0):
+    def core_reset(self, length=64, delay=0, flags=0, during=0, after=ALL_AREAS, offset=0):
         if flags & ASYNC:
             if during or after != mask_of(area for area in range(16) if self.window.marks[area]):
                 raise ValueError("a reset in traffic must restore the marks it clears")
@@ -183,7 +183,7 @@ class Case:
         self.ops.append(op_word(OP_RING_RESET, length, delay, flags, offset, lambda_after))
         self.limit_cycles += 15 * (length + 40) + delay + offset
 
-    def both_resets(self, core_length=4, ring_length=4, delay=0, flags=0, after=ALL_AREAS, ring_offset=0):
+    def both_resets(self, core_length=64, ring_length=4, delay=0, flags=0, after=ALL_AREAS, ring_offset=0):
         if flags & ASYNC and not flags & RECOMMIT:
             raise ValueError("both resets in traffic need the set recommitted")
         self.window.core_reset()
@@ -282,7 +282,7 @@ def superblock_pointer(case, bx, by):
 
 def usable(case, bx, by, n, dx, dy):
     config = case.committed
-    if not model.legal(bx, by, n, dx, dy, config.width, config.height):
+    if not model.legal(bx, by, n, dx, dy, config.width8, config.height8):
         return False
     return case.window.marked(bx + dx, by + dy, n)
 
@@ -296,7 +296,7 @@ def find_vector(case, bx, by, n, tries=4000):
         dx = x0 - bx
         dy = y0 - by
         if usable(case, bx, by, n, dx, dy) and all(
-                model.legal(bx, by, n, dx + sx, dy + sy, case.committed.width, case.committed.height)
+                model.legal(bx, by, n, dx + sx, dy + sy, case.committed.width8, case.committed.height8)
                 for sx, sy in ((-6, -6), (6, 6), (-6, 6), (6, -6))):
             return dx, dy
     return None
@@ -319,7 +319,7 @@ def illegal_vector(case, bx, by, n):
         dx, dy = rng.choice(choices)
         dx += rng.randrange(-3, 4)
         dy += rng.randrange(-3, 4)
-        if not model.legal(bx, by, n, dx, dy, config.width, config.height):
+        if not model.legal(bx, by, n, dx, dy, config.width8, config.height8):
             return dx, dy
     return (-bx - 100, 0)
 
@@ -415,7 +415,7 @@ def traffic(case, count, start, size_mix=0.5, kinds=None, advance=0.25, **option
 
 # runs
 
-def preamble(case, lambda_=64, step_limit=8, tile_size=0x4008, **knobs):
+def preamble(case, lambda_=64, step_limit=8, tile_size=0x02000040, **knobs):
     case.knobs(**knobs)
     case.load_window()
     case.configure(lambda_, step_limit, tile_size)
@@ -593,7 +593,7 @@ def run_core_resets(pixels):
 
     # reset while a block is in flight, start swept over eight ring cycles
     for offset in range(0, 8 * 15, 3):
-        case.core_reset(length=4, delay=rng.randrange(0, 60), flags=ASYNC | ALIGN_RING, offset=offset)
+        case.core_reset(length=64, delay=rng.randrange(0, 60), flags=ASYNC | ALIGN_RING, offset=offset)
         random_block(case, rng.random() < 0.3, (1 + 2 * rng.randrange(6), 6), len(case.blocks),
                      kinds=["near", "near", "illegal"])
         case.wait_idle()
@@ -602,7 +602,7 @@ def run_core_resets(pixels):
 
     # quiet resets, with a block sent in the first cycle after each one
     for offset in range(0, 15, 2):
-        case.core_reset(length=4 + offset % 3, flags=ALIGN_RING, offset=offset)
+        case.core_reset(length=64 + offset % 3, flags=ALIGN_RING, offset=offset)
         random_block(case, False, (3, 5), len(case.blocks), kinds=["near", "near"])
         case.wait_idle()
     case.check_counters()
@@ -644,7 +644,7 @@ def run_traffic_resets(pixels):
 
     for round_index in range(3):
         # core reset alone in traffic
-        case.core_reset(length=4 + round_index * 5, delay=150 + 250 * round_index, flags=ASYNC)
+        case.core_reset(length=64 + round_index * 5, delay=150 + 250 * round_index, flags=ASYNC)
         position = traffic(case, 10, position)
         case.wait_idle()
 
@@ -654,14 +654,14 @@ def run_traffic_resets(pixels):
         case.wait_idle()
 
         # both resets together in traffic
-        case.both_resets(core_length=4 + round_index * 3, ring_length=4, delay=200 + 150 * round_index,
+        case.both_resets(core_length=64 + round_index * 3, ring_length=4, delay=200 + 150 * round_index,
                          flags=ASYNC | RECOMMIT, ring_offset=rng.randrange(0, 20))
         position = traffic(case, 10, position)
         case.wait_idle()
         case.check_counters()
 
     # both resets when idle: no set until software commits
-    case.both_resets(core_length=6, ring_length=5, ring_offset=3)
+    case.both_resets(core_length=66, ring_length=5, ring_offset=3)
     case.configure(96, 5)
     position = traffic(case, 8, position)
     case.wait_idle()
@@ -721,12 +721,12 @@ def run_ring(pixels):
     case.ring_frames(20)
     case.wait_idle()
     case.check_counters()
-    case.stage(lambda_=30, step_limit=15, tile_size=0x2007)
+    case.stage(lambda_=30, step_limit=15, tile_size=0x01000038)
     case.commit()
     case.knobs(seed_gap_pct=10, source_gap_pct=10, ring_gap=3)
     position = traffic(case, 10, position)
     case.wait_idle()
-    case.stage(tile_size=0x4008, step_limit=8)
+    case.stage(tile_size=0x02000040, step_limit=8)
     case.commit(clear=True)
     case.ring_frames(20)
     case.check_counters()
