@@ -315,3 +315,47 @@ Scan has 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted with ``scan
 Chain 15 holds the ring domain and chains 0 to 14 the core domain, balanced within 10%. The synchronizer flops stay
 off the chains. Every clock gate takes ``scan_en`` on its test enable. In the RTL the scan outputs are tied low and
 the chains are inserted by the flow.
+
+Floorplan
+---------
+
+The block is a rectangle 1.6 times as wide as high. The core is sized for 63% starting utilization, counted as the
+standard cells of the synthesized netlist, every flop at the size of its scan twin, plus the macros, over the core
+area. At ``LANES = 4`` synthesis gives 11,003 um2 of cells and the macros take 22,706 um2, so the core is
+293.76 x 181.98 um inside a margin of 2.16 um, a common multiple of the row height and the M4 pitch. The outline
+is fixed at RTL freeze from the measured area.
+
+The window fills the west 205.76 um of the core in two rows of eight banks, flush with the north and south core
+edges. The north row holds the even-word banks 0 to 7 and the south row the odd-word banks 8 to 15, so each read
+takes three words from each row. In each row the banks form four pairs whose pins face one channel of 18 um, which
+holds the pair's address, write and row-select logic. Rows start 2 um from a macro and a row piece under 14 um gets
+no tap, so the channel keeps 14 um of rows. Back-to-back pairs abut. The 14 um band between the bank rows carries
+the reconstruction write bus from the west pins, which enter on M6 at its height. Each macro is moved inward by
+less than one M4 pitch so that its pins lie on the M4 tracks.
+
+The source buffer sits at the north edge of the logic region, 70% of the way across it, under the source link
+pins. The seed link pins lie west of them on the north edge, the mode decision pins in the middle of the east edge,
+and the ring, clock, reset and scan pins along the south edge of the logic region. The lanes, step control and
+result queue fill the logic region east of the window. Signal routing uses M2 to M7.
+
+Clocking
+--------
+
+``clk`` reaches the registers and the 17 macro clock pins through one tree, built with a skew bound of 30 ps
+within the 60 ps budget. The macro clock pins are taken off before the tree is built, and each is then driven by a
+twin of the leaf buffer of the registers nearest to it, so that a bank and its channel registers share a leaf and
+the macros' arrival stays within the registers' spread. The pipeline registers sit behind 69 integrated clock
+gates, whose enables carry the stall. ``ring_clk`` has its own tree for the ring node.
+
+Each stage has about 510 ps for logic after clock-to-output, setup, 21 ps of uncertainty, 60 ps of skew and the
+5% derate. The window read stage holds the macro read (240 ps derated), the row-select AND-OR and the wire to the
+register. The port budgets leave 425 ps inside for the seed and source links, 390 ps for the reconstruction link
+and 248 ps for the mode decision link, whose ready is caught in a flop beside its pin.
+
+Power
+-----
+
+Rails on M1 and M2 follow the rows. Straps on M5 (5.4 um pitch) and M6 (5.4 um) join the macros' M4 rails, and a
+mesh of 1.6 um straps on M8 and M9 at a 21.6 um pitch, fed down through sparse M7 straps, carries the supply across
+the block. Static drop is held to 3% of each rail with every bank counted at 1.8 mW and the source buffer at
+1.0 mW. These macro figures are estimates on abstract models.

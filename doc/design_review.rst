@@ -1,0 +1,228 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and the
+specification was reviewed again in the same way after it replaced the plan's step schedule. A third set of cases
+came from reading the plan against the requirements. Each row gives the failing case, its severity, the fix or the
+reason for none, and the testbench run (``+test=NAME``) or run record that covers it.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Round robin over four 8x8 seeds put a seed's next read 22 cycles after its last row, and 94 cycles for four
+       16x16 seeds, against a turnaround limit of 14.
+     - serious
+     - A frame of three slots of eight cycles, each slot owned by one seed, so a seed's next unit always starts 24
+       cycles after its last one and the turnaround is exactly 14.
+     - ``turnaround``, every run's ``turnaround_cycles``, the step control assertion and unit bench
+   * - DR-2
+     - Lane 0's fixed pick is (-1,-1), so a center pass on lane 0 costs the wrong block. At 4 lanes the second pass
+       needs other offsets.
+     - serious
+     - The center pass is read with its origin moved by (+1,+1). At 4 lanes lane ``k`` selects neighbor ``k`` or
+       ``k + 4``, and ties go to the lower neighbor index.
+     - ``texture``, step control unit bench at 4 and 8 lanes
+   * - DR-3
+     - A ring reset during a configuration handshake lets the core capture a changing word. A core reset alone
+       leaves the core on defaults.
+     - serious
+     - Four-phase transfers repeated while a committed set is valid, transfer data registers that are never reset,
+       a core reset of at least 64 cycles, and ``seed_ready`` low until a set is applied.
+     - ``core_resets``, ``ring_resets``, ``traffic_resets``
+   * - DR-4
+     - Lambda changed while a block still steps, so the block's later steps use the new value.
+     - serious
+     - The set in force is latched into the block's table entry at header intake.
+     - ``workload``, ``ring``
+   * - DR-5
+     - A collision held the pipeline one edge late and its replay paired the wrong rows. The source buffer had no
+       replay.
+     - serious
+     - Both memories get the held rows' addresses at every held edge, and collisions are detected against the
+       address actually presented.
+     - ``stalls``
+   * - DR-6
+     - A full result queue with ``md_ready`` low receives one more result on the edge that registers the cause.
+     - serious
+     - The queue raises its cause at three of its four entries.
+     - ``stalls``
+   * - DR-7
+     - Reconstruction writes during a core reset leave stale pixels that ``rec_ptr`` calls ready.
+     - serious
+     - Writes in reset are ignored and a map of the 16 window areas marks those written since the reset.
+     - ``window_map``
+   * - DR-8
+     - With the row select at the window's east face, 1,024 read nets cross the last bank on M6.
+     - serious
+     - Even-word banks in the north row and odd-word banks in the south row, three 128-bit buses a row.
+     - placement and global route records in runs/
+   * - DR-9
+     - Rows beside a macro under 14 um get no taps, and the logic density was understated.
+     - serious
+     - Pin channels of at least 18 um, and the floorplan check fails on a short row.
+     - floorplan check, placement record in runs/
+   * - DR-10
+     - Five to seven lanes take two passes like four, and the cell estimate for a lane was low.
+     - serious
+     - ``LANES`` is 4 or 8, whichever places nearer 80,000 cells.
+     - synthesis record in runs/
+   * - DR-11
+     - Step limit 0 still refined the seed.
+     - minor
+     - With the slot schedule no step issues before the center pass has decided, and a limit of 0 ends the seed.
+     - ``turnaround``
+   * - DR-12
+     - An all-dropped block that keeps its source rows shifts every later block's source.
+     - minor
+     - Such a block still takes in and releases its source words.
+     - ``turnaround``, ``stalls``
+   * - DR-13
+     - At the fast corner every macro input needs hold buffers against a derated clock.
+     - minor
+     - Each bank shares a clock leaf with its channel registers.
+     - clock tree record in runs/
+   * - DR-14
+     - The stage budget left out skew, so a stage has about 510 ps.
+     - minor
+     - Budget corrected, and the absolute-value and reduction stage is split.
+     - placement record in runs/
+
+Cases read from the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PC-1
+     - A seed joining in an idle gap takes addresses that another seed needs, which pushes that seed's turnaround to
+       17 cycles.
+     - serious
+     - Fixed by the slot schedule: a joining seed only takes a free slot, which no other seed uses.
+     - ``turnaround``, ``workload``, the step control assertion
+   * - PC-2
+     - A core reset in the middle of an area's writes lets later writes mark it, and the candidate reads stale
+       pixels. An area not reached yet should stall, not drop.
+     - serious
+     - An area is marked only by a write of its top-left word, and the map is read after the readiness test.
+     - ``window_map``
+   * - PC-3
+     - A core reset in mid-block leaves the source link a block out of step, since nothing marks a block's start.
+     - serious
+     - Both senders restart at the first block whose result was not taken. This is an integration rule.
+     - ``core_resets``, ``traffic_resets``
+   * - PC-4
+     - An asynchronously asserted reset reaches synchronous logic inside its setup window and can upset live
+       outputs.
+     - serious
+     - Reset synchronizers of plain flops, so assertion is synchronous too, and the ready outputs are gated by the
+       synchronized reset.
+     - ``core_resets``, ``ring_resets``
+   * - PC-5
+     - After a ring reset alone the core can receive a partly programmed set.
+     - serious
+     - Only a commit write passes a set, the core keeps its set through a ring reset, and after a core reset
+       ``seed_ready`` stays low until a committed set arrives.
+     - ``ring_resets``, ``traffic_resets``
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The tile rule used superblock edges, so on a 1080-row frame a neighbor ending on row 1080 was legal.
+     - serious
+     - The tile size is given in 8-pixel units, as AV1 tile edges are.
+     - ``ring`` (tile size change), step control unit bench
+   * - SR-2
+     - A core reset of four cycles is shorter than a ring period, so the ring node can miss the request falling
+       and capture a snapshot while it is reloaded.
+     - serious
+     - The core reset lasts at least 64 cycles, and each transfer has its own data register.
+     - ``core_resets``
+   * - SR-3
+     - A ring reset that ends inside a frame swaps headers and data words for good.
+     - serious
+     - A transfer after an idle cycle is a header, and after its reset the node ignores transfers until an idle
+       cycle.
+     - ``ring_resets``
+   * - SR-4
+     - Seed transfers of a taken header were refused while the table was full, which cut lane occupancy to 62%.
+     - serious
+     - Only a header waits for a free table entry.
+     - ``workload``
+   * - SR-5
+     - A two-block table left the lanes idle near 20% of the time when one seed runs long.
+     - serious
+     - A table of four blocks and a circular source store, which holds four 8x8 or two 16x16 blocks.
+     - ``workload`` (``lane_occupancy_pct``)
+   * - SR-6
+     - A legal candidate that is not ready stalls every slot, so a block five superblocks ahead of an older block can
+       deadlock the unit.
+     - serious
+     - The seed link contract sends a block only when ``rec_ptr`` is within four superblocks of it.
+     - integration notes. No test, since the deadlock needs a sender that breaks the contract.
+   * - SR-7
+     - A core reset loses the results of blocks already sent.
+     - minor
+     - The senders restart at the first block whose result was not taken.
+     - ``traffic_resets``
+   * - SR-8
+     - Two clears committed close together cancel, and the clear toggle had no reset.
+     - minor
+     - A clear pending flag, removed when the transfer that carries it is acknowledged.
+     - ``ring``
+   * - SR-9
+     - Counters read in separate frames cannot belong to one snapshot.
+     - minor
+     - The claim is withdrawn. Software reads them while the unit is idle.
+     - ``workload``
+   * - SR-10
+     - The edges at which ports stop and start taking transfers around a reset were not defined.
+     - minor
+     - The specification gives them in terms of the synchronized reset.
+     - ``core_resets``, ``window_map``
+   * - SR-11
+     - The turnaround leaves stall cycles out, while the requirement counts cycles, so one collision gives 15.
+     - minor
+     - None. A stall holds every register, so no step makes progress in it, and a bound that counted them could not
+       be met under backpressure. The figure leaves them out and STALL_CYCLES reports them.
+     - every run's ``turnaround_cycles``
+   * - SR-12
+     - The map section dropped a seed where the refinement section masked a neighbor.
+     - minor
+     - Each neighbor is masked on its own, and only a seed's own center pass drops it.
+     - ``window_map``
+   * - SR-13
+     - Bank mapping, counter widths, ring framing and table release were missing.
+     - minor
+     - Added to the specification and the interface reference.
+     - ``ring``, ``stalls``
+   * - SR-14
+     - The specification had no floorplan or clocking, and repeated the port tables.
+     - minor
+     - Floorplan and clocking sections added, port and register tables kept in the interface reference only.
+     - this document set
