@@ -5,7 +5,8 @@ LANES ?= 4
 THREADS ?= 8
 BUILD ?= build/$(TOP)
 SDC := constraints/$(TOP).sdc
-RTL_FILES ?= $(filter-out rtl/macros/% rtl/ibc_clock_gate.v,$(shell cat rtl/files.f)) flow/ibc_clock_gate.v
+RTL_FILES ?= $(filter-out rtl/macros/% rtl/ibc_clock_gate.v rtl/ibc_reset_sync.v,$(shell cat rtl/files.f)) \
+	flow/ibc_clock_gate.v flow/ibc_reset_sync.v
 
 include $(sort $(wildcard tools/*.mk))
 
