@@ -296,38 +296,44 @@ module ibc_step_control #(
         end
     end
 
+    integer slot_index;
+
     always @(posedge pipeline_clk) begin
-        if (take_now) begin
-            slot_block[next_slot * 2 +: 2] <= take_block;
-            slot_seed[next_slot * 2 +: 2] <= take_seed;
-            slot_center_x[next_slot * 16 +: 16] <= take_vector[15:0];
-            slot_center_y[next_slot * 16 +: 16] <= take_vector[31:16];
-            slot_steps[next_slot * 4 +: 4] <= 4'd0;
-            slot_center_pass[next_slot] <= 1'b1;
-            slot_second_pass[next_slot] <= 1'b0;
-            slot_quadrant[next_slot * 2 +: 2] <= 2'd0;
-        end else if (update_now && slot_active_padded[next_slot]) begin
-            if (!update_last_quadrant) begin
-                slot_quadrant[next_slot * 2 +: 2] <= update_quadrant + 2'd1;
-            end else begin
-                slot_quadrant[next_slot * 2 +: 2] <= 2'd0;
+        for (slot_index = 0; slot_index < 3; slot_index = slot_index + 1) begin
+            if (next_slot == slot_index[1:0]) begin
+                if (take_now) begin
+                    slot_block[slot_index * 2 +: 2] <= take_block;
+                    slot_seed[slot_index * 2 +: 2] <= take_seed;
+                    slot_center_x[slot_index * 16 +: 16] <= take_vector[15:0];
+                    slot_center_y[slot_index * 16 +: 16] <= take_vector[31:16];
+                    slot_steps[slot_index * 4 +: 4] <= 4'd0;
+                    slot_center_pass[slot_index] <= 1'b1;
+                    slot_second_pass[slot_index] <= 1'b0;
+                    slot_quadrant[slot_index * 2 +: 2] <= 2'd0;
+                end else if (update_now && slot_active_padded[next_slot]) begin
+                    if (!update_last_quadrant) begin
+                        slot_quadrant[slot_index * 2 +: 2] <= update_quadrant + 2'd1;
+                    end else begin
+                        slot_quadrant[slot_index * 2 +: 2] <= 2'd0;
+                    end
+                    if (update_pass_ends) begin
+                        slot_second_pass[slot_index] <= !update_step_ends;
+                    end
+                    if (seed_costed) begin
+                        slot_center_pass[slot_index] <= 1'b0;
+                        slot_center_cost[slot_index * 23 +: 23] <= decision_cost;
+                    end
+                    if (seed_moves) begin
+                        slot_center_x[slot_index * 16 +: 16] <= winner_x;
+                        slot_center_y[slot_index * 16 +: 16] <= winner_y;
+                        slot_center_cost[slot_index * 23 +: 23] <= decision_cost;
+                        slot_steps[slot_index * 4 +: 4] <= update_steps_next;
+                    end
+                end
+                if (issue_capture) begin
+                    slot_mask[slot_index * 8 +: 8] <= prepared_candidates & legal_held & area_held;
+                end
             end
-            if (update_pass_ends) begin
-                slot_second_pass[next_slot] <= !update_step_ends;
-            end
-            if (seed_costed) begin
-                slot_center_pass[next_slot] <= 1'b0;
-                slot_center_cost[next_slot * 23 +: 23] <= decision_cost;
-            end
-            if (seed_moves) begin
-                slot_center_x[next_slot * 16 +: 16] <= winner_x;
-                slot_center_y[next_slot * 16 +: 16] <= winner_y;
-                slot_center_cost[next_slot * 23 +: 23] <= decision_cost;
-                slot_steps[next_slot * 4 +: 4] <= update_steps_next;
-            end
-        end
-        if (issue_capture) begin
-            slot_mask[next_slot * 8 +: 8] <= prepared_candidates & legal_held & area_held;
         end
     end
 
@@ -343,11 +349,17 @@ module ibc_step_control #(
             reg [68:0] cost;
             reg [8:0]  index;
 
+            integer pass_slot;
+
             always @(posedge pipeline_clk) begin
-                if (update_pass_ends && !update_step_ends) begin
-                    found[next_slot] <= decision_found;
-                    cost[next_slot * 23 +: 23] <= decision_cost;
-                    index[next_slot * 3 +: 3] <= decision_index;
+                for (pass_slot = 0; pass_slot < 3; pass_slot = pass_slot + 1) begin
+                    if (next_slot == pass_slot[1:0]) begin
+                        if (update_pass_ends && !update_step_ends) begin
+                            found[pass_slot] <= decision_found;
+                            cost[pass_slot * 23 +: 23] <= decision_cost;
+                            index[pass_slot * 3 +: 3] <= decision_index;
+                        end
+                    end
                 end
             end
 
@@ -424,12 +436,18 @@ module ibc_step_control #(
         end
     end
 
+    integer best_index;
+
     always @(posedge pipeline_clk) begin
-        if (end_better) begin
-            best_cost[end_block * 23 +: 23] <= end_cost;
-            best_seed[end_block * 2 +: 2] <= end_seed;
-            best_x[end_block * 16 +: 16] <= end_x;
-            best_y[end_block * 16 +: 16] <= end_y;
+        for (best_index = 0; best_index < 4; best_index = best_index + 1) begin
+            if (end_block == best_index[1:0]) begin
+                if (end_better) begin
+                    best_cost[best_index * 23 +: 23] <= end_cost;
+                    best_seed[best_index * 2 +: 2] <= end_seed;
+                    best_x[best_index * 16 +: 16] <= end_x;
+                    best_y[best_index * 16 +: 16] <= end_y;
+                end
+            end
         end
     end
 
