@@ -104,7 +104,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 

@@ -1,12 +1,5 @@
 source [file dirname [info script]]/setup.tcl
 
-# The reset source selects stay as built, since a rebuilt select may lose the cut that case analysis makes.
-foreach inst [$block getInsts] {
-    if {[string match *u_reset_select [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-
 # area to place, with every flop counted at the size of its scan twin
 set cell_area 0.0
 set macro_area 0.0

@@ -14,6 +14,13 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Every port that switches gets a buffer of its own, which sign-off asks for.
 buffer_ports -inputs -outputs
 
+# The reset source selects stay as built, since a rebuilt select may lose the cut that case analysis makes.
+foreach inst [$block getInsts] {
+    if {[string match *u_reset_select [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # timed placement
 global_placement -incremental -timing_driven -routability_driven -density $density
 estimate_parasitics -placement

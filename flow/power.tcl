@@ -21,8 +21,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros, whose M4 rails meet the M5 straps
+# macros, whose M4 rails meet straps at a fifth of the core pitch, since the narrow source buffer would
+# otherwise hang on one or two core straps
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

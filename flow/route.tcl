@@ -13,7 +13,7 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 global_route -start_incremental
