@@ -157,12 +157,11 @@ module epazote_ibc_tb;
   logic [63:0] md_data_last = '0;
   bit md_check_on = 1'b0;
 
-  longint core_low_from = 4;
-  longint core_low_to = 1 << 30;
-  longint ring_low_from = 3;
-  longint ring_low_to = 1 << 30;
-  longint ring_lost_from = 0;
-  longint ring_lost_to = 1 << 30;
+  longint core_reset_first = 3;
+  longint core_reset_last = 1 << 30;
+  longint ring_reset_first = 3;
+  longint ring_reset_last = 1 << 30;
+  bit ring_in_valid_last = 1'b0;
 
   int core_epoch = 0;
   bit core_recovering = 1'b1;
@@ -307,7 +306,7 @@ module epazote_ibc_tb;
     if (trace && (seed_fire || src_fire || md_fire))
       $display("cycle %0d: transfer seed %b source %b result %b", cycle, seed_fire, src_fire, md_fire);
 
-    if (cycle >= core_low_from && cycle <= core_low_to) begin
+    if (cycle + 1 >= core_reset_first && cycle + 1 <= core_reset_last) begin
       if (seed_ready !== 1'b0)
         fail("seed_ready is not low in core reset");
       if (src_ready !== 1'b0)
@@ -386,9 +385,9 @@ module epazote_ibc_tb;
       $display("ring cycle %0d: reset %b in %b %08h out %b %08h", ring_cycle, !ring_rst_n, ring_in_valid,
                ring_in_data, ring_out_valid, ring_out_data);
 
-    if (ring_cycle >= ring_low_from && ring_cycle <= ring_low_to && ring_out_valid !== 1'b0)
+    if (ring_cycle >= ring_reset_first && ring_cycle <= ring_reset_last && ring_out_valid !== 1'b0)
       fail("ring_out_valid is not low in ring reset");
-    if (ring_cycle < ring_low_from - 1 || ring_cycle > ring_low_to) begin
+    if (ring_cycle >= ring_reset_first) begin
       if (ring_out_valid !== ring_expect_valid)
         fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, ring_expect_valid));
       if (ring_expect_valid && !ring_expect_any && ring_out_data !== ring_expect_data)
@@ -400,12 +399,16 @@ module epazote_ibc_tb;
       end
     end
 
-    // expectation for the transfer taken at the coming edge
+    // expectation for the transfer taken at the coming edge, a header after every idle cycle
     ring_expect_valid = 1'b0;
     ring_expect_any = 1'b0;
     ring_expect_local = 1'b0;
-    if (ring_cycle + 1 >= ring_lost_from && ring_cycle + 1 <= ring_lost_to) begin
+    if (!ring_in_valid_last)
       ring_in_data_phase = 1'b0;
+    ring_in_valid_last = ring_in_valid;
+    if (ring_cycle + 1 >= ring_reset_first && ring_cycle + 1 <= ring_reset_last) begin
+      if (ring_in_valid)
+        ring_in_data_phase = !ring_in_data_phase;
     end else if (ring_in_valid) begin
       ring_expect_valid = 1'b1;
       if (!ring_in_data_phase) begin
@@ -729,8 +732,9 @@ module epazote_ibc_tb;
     core_epoch++;
     core_recovering = 1'b1;
     md_check_on = 1'b0;
-    core_low_from = start + 3;
-    core_low_to = start + longint'(length) + 2;
+    counter_quiet_after = 1 << 60;
+    core_reset_first = start + 3;
+    core_reset_last = start + longint'(length) + 2;
 
     // writes inside the reset are ignored
     for (int i = 1; i <= length + 1; i++) begin
@@ -748,10 +752,8 @@ module epazote_ibc_tb;
       end
     end
 
-    // both senders restart at the first block not fully sent on both links
-    restart = 0;
-    while (restart < blocks_started && seed_done[restart] && source_done[restart])
-      restart++;
+    // both senders restart at the first block whose result was not taken
+    restart = md_next;
     for (int b = restart; b < MAX_BLOCKS; b++) begin
       seed_done[b] = 1'b0;
       source_done[b] = 1'b0;
@@ -799,10 +801,8 @@ module epazote_ibc_tb;
     start = ring_cycle + 1;
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
-    ring_low_from = start + 3;
-    ring_low_to = start + longint'(length) + 2;
-    ring_lost_from = start + 1;
-    ring_lost_to = start + longint'(length) + 2;
+    ring_reset_first = start + 3;
+    ring_reset_last = start + longint'(length) + 2;
     staged_lambda = 16'd64;
     staged_step_limit = 4'd8;
     staged_tile_size = 32'h0200_0040;
@@ -1076,11 +1076,10 @@ module epazote_ibc_tb;
     wait_ring_cycles(6);
     ring_edge();
     ring_rst_n = 1'b1;
-    ring_low_to = ring_cycle + 1 + 2;
-    ring_lost_to = ring_low_to;
+    ring_reset_last = ring_cycle + 1 + 2;
     core_edge();
     rst_n = 1'b1;
-    core_low_to = cycle + 1 + 2;
+    core_reset_last = cycle + 1 + 2;
     wait_cycles(3);
     core_recovering = 1'b0;
     md_check_on = 1'b1;
