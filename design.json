@@ -63,7 +63,10 @@
       "+test=ring",
       "+test=core_resets",
       "+test=ring_resets",
-      "+test=traffic_resets"
+      "+test=traffic_resets",
+      "+test=turnaround",
+      "+test=window_map",
+      "+test=tile_edges"
     ]
   },
   "spec": "doc/specification.rst",

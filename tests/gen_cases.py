@@ -734,6 +734,83 @@ def run_ring(pixels):
     return case
 
 
+def run_tile_edges(pixels):
+    case = Case("tile_edges", pixels, 1010, "tiles of 488 x 2016 and 264 x 992 pixels, candidates at their edges")
+    preamble(case, tile_size=0x00FC003D)
+    rng = case.rng
+
+    # right edge of a 488-pixel tile, from the superblock row above
+    rows = sorted(rng.randrange(16, 31) for _ in range(8))
+    for index, row in enumerate(rows):
+        size16 = index % 2 == 1
+        n = 16 if size16 else 8
+        bx = 448 + n * rng.randrange(40 // n)
+        by = 64 * row + n * rng.randrange(64 // n)
+        x0 = 488 - n
+        y0 = 64 * (row - 1) + rng.randrange(0, 65 - n)
+        dx = x0 - bx
+        dy = y0 - by
+        block, source = make_block(case, bx, by, size16, [(dx - 2, dy + 1), (dx + 1 + rng.randrange(8), dy),
+                                                          (dx - 1, dy - 2), "near"],
+                                   len(case.blocks), noise=2, spread=3, vector=(dx, dy))
+        send(case, block, source)
+    case.wait_idle()
+
+    # bottom edge of a 2016-pixel tile, from the same superblock row
+    columns = sorted(5 + rng.randrange(3) for _ in range(8))
+    for index, column in enumerate(columns):
+        size16 = index % 2 == 1
+        n = 16 if size16 else 8
+        bx = 64 * column + n * rng.randrange((488 - 64 * column) // n if column == 7 else 64 // n)
+        by = 1984 + n * rng.randrange(32 // n)
+        x0 = rng.randrange(0, 64 * (column - 4) - n + 1)
+        y0 = 2016 - n
+        dx = x0 - bx
+        dy = y0 - by
+        block, source = make_block(case, bx, by, size16, [(dx + 1, dy - 2), (dx, dy + 1 + rng.randrange(16)),
+                                                          (dx - 1, dy - 1), "near"],
+                                   len(case.blocks), noise=2, spread=3, vector=(dx, dy))
+        send(case, block, source)
+    case.wait_idle()
+
+    # best match just below the tile, which only an illegal seed reaches
+    for index in range(4):
+        size16 = index % 2 == 1
+        n = 16 if size16 else 8
+        bx = 448
+        by = 2016 - n
+        x0 = rng.randrange(0, 193 - n)
+        y0 = 2016 - n + 1 + rng.randrange(16)
+        dx = x0 - bx
+        dy = y0 - by
+        block, source = make_block(case, bx, by, size16, [(dx, 2016 - n - by - 3), (dx, dy)], len(case.blocks),
+                                   noise=0, vector=(dx, dy), predicted=(dx, dy))
+        send(case, block, source)
+    case.wait_idle()
+
+    # a tile of five superblocks, where the superblock right above the block is coded
+    case.configure(64, 8, 0x007C0021)
+    rows = sorted(1 + rng.randrange(15) for _ in range(10))
+    for index, row in enumerate(rows):
+        size16 = index % 3 == 2
+        n = 16 if size16 else 8
+        column = 4 if not size16 and index % 2 == 0 else 3
+        bx = 256 if column == 4 else 192 + n * rng.randrange(64 // n)
+        by = 64 * row + n * rng.randrange(min(64, 992 - 64 * row) // n)
+        x0 = 64 * column + rng.randrange(0, 65 - n - (56 if column == 4 else 0))
+        y0 = 64 * (row - 1) + rng.randrange(0, 65 - n)
+        dx = x0 - bx
+        dy = y0 - by
+        block, source = make_block(case, bx, by, size16, [(dx + 1, dy + 1), (dx - 1, dy), "near",
+                                                          (dx + 8, dy)],
+                                   len(case.blocks), noise=2, spread=2, vector=(dx, dy))
+        send(case, block, source)
+    case.wait_idle()
+    case.check_counters()
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "turnaround": run_turnaround,
@@ -744,6 +821,7 @@ RUNS = {
     "traffic_resets": run_traffic_resets,
     "window_map": run_window_map,
     "ring": run_ring,
+    "tile_edges": run_tile_edges,
 }
 
 
