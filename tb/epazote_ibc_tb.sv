@@ -1001,6 +1001,10 @@ module epazote_ibc_tb;
       fail($sformatf("LANE_BUSY %0d over WORK_CYCLES %0d", values[REG_LANE_BUSY], values[REG_WORK_CYCLES]));
     if (values[REG_BLOCKS_DONE] != results_since_clear)
       fail($sformatf("BLOCKS_DONE %0d, expected %0d", values[REG_BLOCKS_DONE], results_since_clear));
+    if (results_since_clear == 0 && (values[REG_MAX_TURNAROUND] != 0 || values[REG_LANE_BUSY] != 0
+                                     || values[REG_WORK_CYCLES] != 0))
+      fail($sformatf("counters not zero with no block since a clear or reset: turnaround %0d lane busy %0d work %0d",
+                     values[REG_MAX_TURNAROUND], values[REG_LANE_BUSY], values[REG_WORK_CYCLES]));
     if (results_since_clear != 0 && values[REG_WORK_CYCLES] == 0)
       fail("WORK_CYCLES is zero after blocks were done");
     if (went_on_since_clear && values[REG_LANE_BUSY] == 0)

@@ -606,6 +606,10 @@ def run_core_resets(pixels):
         random_block(case, False, (3, 5), len(case.blocks), kinds=["near", "near"])
         case.wait_idle()
     case.check_counters()
+
+    # counters restart from zero
+    case.core_reset(length=64, flags=ALIGN_RING)
+    case.check_counters()
     case.end()
     return case
 
