@@ -684,25 +684,34 @@ module epazote_ibc_tb;
   end
 
   // seed link sender, returns 0 when a core reset cut it short
+  realtime seed_link_free = -1.0;
+
+  // a block sent right after another offers its header in the cycle after the last seed transfer
   task automatic send_block(int index, int epoch, output bit sent);
     int word;
+    bit follows;
     word = 0;
     sent = 1'b0;
+    follows = $realtime == seed_link_free;
     while (1) begin
-      core_edge();
-      if (seed_fire && seed_valid) begin
-        word++;
-        if (word == 3) begin
-          seed_done[index] = 1'b1;
+      if (!follows) begin
+        core_edge();
+        if (seed_fire && seed_valid) begin
+          word++;
+          if (word == 3) begin
+            seed_done[index] = 1'b1;
+            seed_valid = 1'b0;
+            sent = 1'b1;
+            seed_link_free = $realtime;
+            return;
+          end
+        end
+        if (core_epoch != epoch) begin
           seed_valid = 1'b0;
-          sent = 1'b1;
           return;
         end
       end
-      if (core_epoch != epoch) begin
-        seed_valid = 1'b0;
-        return;
-      end
+      follows = 1'b0;
       if (!seed_valid || seed_fire) begin
         if (seed_gap_pct != 0 && $urandom_range(99) < seed_gap_pct) begin
           seed_valid = 1'b0;
