@@ -693,7 +693,7 @@ def run_window_map(pixels):
     # areas used below: 1, 2 in window rows 0 to 63; 9, 10 in 64 to 127
     case.wait_idle()
     case.area_words(2, 0, 100)
-    case.core_reset(length=40, during=mask_of([1, 9]), after=mask_of([10, 0, 3, 4, 5, 6, 7, 8, 11, 12, 13, 14,
+    case.core_reset(length=64, during=mask_of([1, 9]), after=mask_of([10, 0, 3, 4, 5, 6, 7, 8, 11, 12, 13, 14,
                                                                       15]))
     case.area_words(2, 100, 156)
     probes([1, 2, 9, 10])
