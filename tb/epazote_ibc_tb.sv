@@ -177,6 +177,9 @@ module epazote_ibc_tb;
   bit source_done [MAX_BLOCKS];
   int block_op [MAX_BLOCKS];
   int results_since_clear = 0;
+  longint lane_rows_least = 0;
+  longint lane_rows_most = 0;
+  longint counted_from = 0;
   bit went_on_since_clear = 1'b0;
   int md_low_left = 0;
   logic [7:0] pointer_base = '0;
@@ -349,6 +352,8 @@ module epazote_ibc_tb;
     end
     md_next++;
     results_since_clear++;
+    lane_rows_least += 8 * longint'(expect_word[95:80]);
+    lane_rows_most += 8 * longint'(expect_word[111:96]);
     if (expect_word[72])
       went_on_since_clear = 1'b1;
   endtask
@@ -539,12 +544,13 @@ module epazote_ibc_tb;
   // reads of the counters in traffic
   task automatic counter_read(int address, output logic [31:0] value);
     ring_read(address, value);
-    if (address >= REG_LANE_BUSY && address <= REG_BLOCKS_DONE && ring_cycle > counter_quiet_after) begin
-      if (value < counter_seen[address])
+    // a snapshot from before a reset or clear can still arrive in the quiet time, so none is kept from it
+    if (ring_cycle > counter_quiet_after) begin
+      if (address >= REG_LANE_BUSY && address <= REG_BLOCKS_DONE && value < counter_seen[address])
         fail($sformatf("counter %02h fell from %0d to %0d with no clear or reset", address,
                        counter_seen[address], value));
+      counter_seen[address] = value;
     end
-    counter_seen[address] = value;
     if (address == REG_MAX_TURNAROUND && value > 14)
       fail($sformatf("MAX_TURNAROUND %0d is over 14", value));
   endtask
@@ -740,6 +746,7 @@ module epazote_ibc_tb;
     rec_valid = 1'b0;
     core_epoch++;
     core_recovering = 1'b1;
+    counted_from = cycle;
     md_check_on = 1'b0;
     counter_quiet_after = 1 << 60;
     core_reset_first = start + 3;
@@ -772,6 +779,8 @@ module epazote_ibc_tb;
     source_word = 0;
     md_next = restart;
     results_since_clear = 0;
+    lane_rows_least = 0;
+    lane_rows_most = 0;
     went_on_since_clear = 1'b0;
     md_waiting = 1'b0;
     md_fire_last = 1'b0;
@@ -968,13 +977,17 @@ module epazote_ibc_tb;
     shadow_step_limit = staged_step_limit;
     shadow_tile_size = staged_tile_size;
     expect_no_set = 1'b0;
-    if (field16(op, 0) != 0)
+    if (field16(op, 0) != 0) begin
       counters_restart();
+      counted_from = cycle;
+    end
     id = ring_queue(frame_header(1, REG_CONTROL, 0), {30'd0, field16(op, 0) != 0, 1'b1});
     ring_wait(id, value);
     wait_ring_cycles(field16(op, 1));
     if (field16(op, 0) != 0) begin
       results_since_clear = 0;
+      lane_rows_least = 0;
+      lane_rows_most = 0;
       went_on_since_clear = 1'b0;
       counters_restart();
     end
@@ -998,6 +1011,8 @@ module epazote_ibc_tb;
     logic [31:0] values [10];
     ring_drain();
     wait_ring_cycles(24);
+    while (ring_cycle <= counter_quiet_after)
+      @(posedge ring_clk);
     for (int address = 0; address < 10; address++)
       ring_read(address, values[address]);
     if (values[REG_CONTROL] !== {31'd0, committed_valid})
@@ -1014,6 +1029,13 @@ module epazote_ibc_tb;
                                      || values[REG_WORK_CYCLES] != 0))
       fail($sformatf("counters not zero with no block since a clear or reset: turnaround %0d lane busy %0d work %0d",
                      values[REG_MAX_TURNAROUND], values[REG_LANE_BUSY], values[REG_WORK_CYCLES]));
+    // one pass a step at eight lanes, two at four
+    if (values[REG_LANE_BUSY] < lane_rows_least || values[REG_LANE_BUSY] > lane_rows_most)
+      fail($sformatf("LANE_BUSY %0d outside the %0d to %0d unit rows of the blocks done", values[REG_LANE_BUSY],
+                     lane_rows_least, lane_rows_most));
+    if (values[REG_WORK_CYCLES] > cycle - counted_from || values[REG_STALL_CYCLES] > cycle - counted_from)
+      fail($sformatf("WORK_CYCLES %0d or STALL_CYCLES %0d over the %0d cycles since the clear or reset",
+                     values[REG_WORK_CYCLES], values[REG_STALL_CYCLES], cycle - counted_from));
     if (results_since_clear != 0 && values[REG_WORK_CYCLES] == 0)
       fail("WORK_CYCLES is zero after blocks were done");
     if (went_on_since_clear && values[REG_LANE_BUSY] == 0)

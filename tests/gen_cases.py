@@ -228,10 +228,14 @@ class Case:
         decoded_source = model.source_pixels(model.source_transfers(source), decoded.size16)
         result = model.block_result(decoded, decoded_source, self.window, self.committed)
         flags = int(result.went_on) | int(result.has_vector) << 1 | int(block.size16) << 2
+        quadrants = 4 if decoded.size16 else 1
+        ended = [seed for seed in result.seeds if seed.status == "ended"]
+        units_one_pass = sum(quadrants * (1 + seed.issued_steps) for seed in ended)
+        units_two_passes = sum(quadrants * (1 + 2 * seed.issued_steps) for seed in ended)
         record = {
             "header": header,
             "seeds": seeds,
-            "expect": result.md_data | pointer << 64 | flags << 72,
+            "expect": result.md_data | pointer << 64 | flags << 72 | units_one_pass << 80 | units_two_passes << 96,
             "source": model.source_transfers(source),
             "detail": [],
         }
