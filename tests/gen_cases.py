@@ -497,6 +497,21 @@ def run_turnaround(pixels):
         random_block(case, size16, (13, 6), len(case.blocks), kinds=["near"] * 4, spread=7, noise=0,
                      predicted="zero")
     case.wait_idle()
+
+    # vectors near the 16-bit limits, illegal only in exact arithmetic
+    for size16 in (False, True):
+        n = 16 if size16 else 8
+        bx, by = block_position(case, size16, (15, 16), (6, 8))
+        block, source = make_block(case, bx, by, size16, ["near"], 60)
+        block.seeds[1] = (0x7FFF - bx - n // 2, 0)
+        block.seeds[2] = (0, 0x7FFF - by - n // 2)
+        block.seeds[3] = (-0x8000, 0x7FFF)
+        block.seed_count = 4
+        send(case, block, source)
+        block.seeds = [block.seeds[1], block.seeds[2], block.seeds[3], block.seeds[0]]
+        block.tag = 59
+        send(case, block, source)
+    case.wait_idle()
     del rng
     case.check_counters(0)
     case.end()
@@ -584,6 +599,11 @@ def run_stalls(pixels):
     for _ in range(6):
         random_block(case, False, (13, 6), len(case.blocks), kinds=[])
     random_block(case, False, (13, 6), len(case.blocks), kinds=["true"])
+    case.wait_idle()
+
+    # superblock indices that wrap past 255 while rec_ptr falls behind
+    case.knobs(md_ready_pct=90, seed_gap_pct=10, source_gap_pct=10, pointer_gap=12)
+    traffic(case, 16, (31, 6), size_mix=0.5, advance=0.4)
     case.wait_idle()
     case.check_counters(EXPECT_STALLS)
     case.end()
