@@ -560,6 +560,28 @@ def run_texture(pixels):
                                    ["true", "near", "true", "near"], len(case.blocks), noise=0)
         send(case, block, source)
     case.wait_idle()
+
+    # equal final costs at two vectors of the diagonal area, reached in a later step by the higher seed index,
+    # with a costlier seed of the noise area ending between them
+    case.configure(0, 8)
+    for index in range(4):
+        size16 = index % 2 == 1
+        n = 16 if size16 else 8
+        bx, by = block_position(case, size16, (3, 12), (4, 8))
+        row = (by >> 6) - 1
+        shift = 1 + rng.randrange(3)
+        x0 = 192 + rng.randrange(0, 64 - n - shift)
+        y0 = 64 * row + rng.randrange(0, 64 - n - shift)
+        dx = x0 - bx
+        dy = y0 - by
+        while True:
+            noisy = (128 + rng.randrange(0, 65 - n) - bx, 64 * row + rng.randrange(0, 65 - n) - by)
+            block, source = make_block(case, bx, by, size16, [(dx, dy), (dx + shift + 1, dy + shift), noisy],
+                                       len(case.blocks), noise=0, vector=(dx, dy), predicted=(dx, dy))
+            if model.refine_seed(block, 2, source, case.window, case.committed).issued_steps == 1:
+                break
+        send(case, block, source)
+    case.wait_idle()
     case.check_counters(0)
     case.end()
     return case
