@@ -689,9 +689,9 @@ module epazote_ibc_tb;
     end
   end
 
-  // seed link sender, returns 0 when a core reset cut it short
   realtime seed_link_free = -1.0;
 
+  // seed link sender, returns 0 when a core reset cut it short
   // a block sent right after another offers its header in the cycle after the last seed transfer
   task automatic send_block(int index, int epoch, output bit sent);
     int word;
