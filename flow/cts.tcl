@@ -6,98 +6,43 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The kit's clock wire figure is that of a thin layer, while the tree is routed on M4 and up.
 set_wire_rc -clock -layer M5
 
-# The tree builder would give the macros a tree of their own, clocked apart from their registers. Their clock
-# pins leave the tree now and join a register leaf beside them once it stands.
-set macro_clocks {}
+# Each macro's clock pins get a buffer of their own beside them before the tree is built. The tree builder then
+# takes the buffer's input as a sink of the register tree and allows for its delay, where it would otherwise
+# give the macros a tree of their own, clocked apart from their registers. The buffer is the strongest of the
+# tree, since a macro clock pin loads 25 fF.
+set index 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set pins {}
     foreach iterm [$inst getITerms] {
         if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-            lappend macro_clocks $iterm [$iterm getNet] [lrange [$iterm getAvgXY] 1 2]
-            $iterm disconnect
+            lappend pins $iterm
         }
     }
-}
-
-# clock tree
-# Registers at the ports must stay within 5% of the period of their mean arrival, tighter than the 60 ps of the
-# core skew, and the bound also holds the skew that later repair may add.
-set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -no_inverters
-
-# The root net of each tree, through buffers alone, or empty behind a gate.
-proc clock_root {net} {
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return $net
-        }
-        set net [[$driver findITerm A] getNet]
+    if {![llength $pins]} continue
+    set original [[lindex $pins 0] getNet]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    foreach iterm $pins {
+        $iterm connect $net
     }
-}
-
-# register clock pins by the root of their tree
-set roots {}
-set sinks {}
-foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {![dict exists $roots $net]} {
-        dict set roots $net [clock_root $net]
-    }
-    dict lappend sinks $net [$inst getLocation]
-}
-
-# Each macro's clock pins get a buffer of their own beside the pins, a twin of the nearest leaf buffer of their
-# own clock and driven by the same net, so that the macro is clocked with the registers around it without
-# loading their leaf.
-set macro_leaves {}
-foreach {iterm original location} $macro_clocks {
-    lassign $location x y
-    set best ""
-    set distance 1e18
-    dict for {net points} $sinks {
-        if {[dict get $roots $net] ne $original} continue
-        foreach point $points {
-            set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-            if {$d < $distance} {
-                set distance $d
-                set best $net
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no leaf of [$original getName] for [[$iterm getInst] getName]"
-    }
-    set macro [$iterm getInst]
-    if {![dict exists $macro_leaves [$macro getName]]} {
-        set leaf_buffer ""
-        foreach driver [$best getITerms] {
-            if {[$driver isOutputSignal]} {
-                set leaf_buffer [$driver getInst]
-            }
-        }
-        set index [dict size $macro_leaves]
-        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
-        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-        set net [odb::dbNet_create $block clknet_macro_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-        set side [expr {[$macro getOrient] in {MY R180} ? 1 : -1}]
-        $buffer setLocation [expr {round($x + $side * 3.0 * $dbu)}] [expr {round($y)}]
-        $buffer setPlacementStatus PLACED
-        dict set macro_leaves [$macro getName] $net
-        puts "cts: [$macro getName] on [$buffer getName], a twin of [$leaf_buffer getName]"
-    }
-    $iterm connect [dict get $macro_leaves [$macro getName]]
+    [$buffer findITerm A] connect $original
+    [$buffer findITerm Y] connect $net
+    set side [expr {[$inst getOrient] in {MY R180} ? 1 : -1}]
+    $buffer setLocation [expr {round($x + $side * 3.0 * $dbu)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    incr index
 }
 global_connect
 detailed_placement
+
+# clock tree
+# Registers at the ports must stay within 5% of the period of their mean arrival, tighter than the 60 ps of the
+# core skew. The tree is therefore built balanced, with no skew spent on the data paths.
+set buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -no_inverters -no_timing
 
 # timing after the tree, with port budgets against the registers' mean arrival
 set ::clock_tree_built 1
