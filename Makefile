@@ -21,7 +21,7 @@ CTS_FILES := flow/cts.tcl
 ROUTE_FILES := flow/route.tcl
 GDS_FILES := flow/gds.py
 
-.PHONY: all synth floorplan place cts route gds signoff-early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route gds signoff-early check-floorplan check-route picture unit function ci signoff clean FORCE
 all: route
 
 # Each stage's inputs are summed by content, and a stage runs again only when its sum changes.
@@ -97,6 +97,38 @@ check-floorplan: $(BUILD)/3_place.odb
 
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/3_place.def
+
+check-route: $(BUILD)/5_route.odb
+	$(LAYOUT_RUN) flow/check_route.tcl > $(BUILD)/check_route.log 2>&1 || { grep -E "pass|FAIL|rror" $(BUILD)/check_route.log; exit 1; }
+	@grep -E "^[a-z-]+ +(pass|FAIL)|check:" $(BUILD)/check_route.log
+	@! grep -E "STA-0366|STA-0567" $(BUILD)/check_route.log
+
+picture: $(BUILD)/5_route.odb
+	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@test -s $(BUILD)/layout.png
+
+unit:
+	bash tests/unit/run_step_control.sh
+
+# testbench, coverage and mutants of the RTL
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# The CI list: every step runs, and the summary line counts them.
+CI_STEPS := function unit gds check-floorplan check-route signoff-early eqcheck xcheck
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the whole sign-off of the routed layout, with the project's own checks
+signoff: gds check-floorplan check-route xcheck unit picture
+	signoff run signoff/$(TOP).toml -j 8
 
 clean:
 	rm -rf $(BUILD_DIR)
