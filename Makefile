@@ -103,6 +103,16 @@ check-route: $(BUILD)/5_route.odb
 	@grep -E "^[a-z-]+ +(pass|FAIL)|check:" $(BUILD)/check_route.log
 	@! grep -E "STA-0366|STA-0567" $(BUILD)/check_route.log
 
+.PHONY: scan-shift
+SCAN_DIR := $(BUILD_DIR)/scan
+
+# shift through every chain of the routed netlist
+scan-shift: $(BUILD)/5_route.odb
+	@mkdir -p $(SCAN_DIR)
+	SCAN_DIR=$(SCAN_DIR) $(LAYOUT_RUN) flow/scan_chains.tcl > $(SCAN_DIR)/chains.log 2>&1 \
+		|| { tail -5 $(SCAN_DIR)/chains.log; exit 1; }
+	SCAN_DIR=$(SCAN_DIR) THREADS=$(THREADS) sh tests/scan/run_scan_shift.sh
+
 picture: $(BUILD)/5_route.odb
 	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
