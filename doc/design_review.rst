@@ -89,7 +89,8 @@ Review of the plan
    * - DR-13
      - At the fast corner every macro input needs hold buffers against a derated clock.
      - minor
-     - Each bank shares a clock leaf with its channel registers.
+     - The macro clock pins stay on the register tree, each behind a buffer of its own, so the banks are clocked
+       level with their channel registers and need little hold repair.
      - clock tree record in runs/
    * - DR-14
      - The stage budget left out skew, so a stage has about 510 ps.

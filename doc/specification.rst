@@ -342,9 +342,9 @@ Clocking
 --------
 
 ``clk`` reaches the registers and the 17 macro clock pins through one tree, built with a skew bound of 30 ps
-within the 60 ps budget. The macro clock pins are taken off before the tree is built, and each is then driven by a
-twin of the leaf buffer of the registers nearest to it, so that a bank and its channel registers share a leaf and
-the macros' arrival stays within the registers' spread. The pipeline registers sit behind 69 integrated clock
+within the 60 ps budget. Each macro clock pin gets a buffer of its own beside it before the tree is built, so that
+the tree builder balances the macros with the registers instead of giving them a tree of their own, which had
+clocked the banks 80 to 140 ps after their channel registers. The pipeline registers sit behind 69 integrated clock
 gates, whose enables carry the stall. ``ring_clk`` has its own tree for the ring node.
 
 Each stage has about 510 ps for logic after clock-to-output, setup, 21 ps of uncertainty, 60 ps of skew and the
