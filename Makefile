@@ -113,6 +113,17 @@ scan-shift: $(BUILD)/5_route.odb
 		|| { tail -5 $(SCAN_DIR)/chains.log; exit 1; }
 	SCAN_DIR=$(SCAN_DIR) THREADS=$(THREADS) sh tests/scan/run_scan_shift.sh
 
+.PHONY: skew
+# core clock skew at each corner, in a session of its own
+skew: $(BUILD)/5_route.odb
+	@status=0; \
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/skew.tcl > $(BUILD)/skew_$$corner.log 2>&1 || status=1; \
+		grep -E "^skew |rror" $(BUILD)/skew_$$corner.log; \
+		grep -qE "^skew $$corner +pass" $(BUILD)/skew_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
 picture: $(BUILD)/5_route.odb
 	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
