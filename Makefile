@@ -124,6 +124,14 @@ skew: $(BUILD)/5_route.odb
 	done; \
 	exit $$status
 
+.PHONY: stall-paths
+# paths from the registered stall causes at the slow corner
+stall-paths: $(BUILD)/5_route.odb
+	CHECK_CORNER=slow $(LAYOUT_RUN) flow/stall_paths.tcl > $(BUILD)/stall_paths.log 2>&1 \
+		|| { grep -E "^u_stall|^cause|^stall|rror" $(BUILD)/stall_paths.log; exit 1; }
+	@grep -E "^u_stall|^cause|^stall" $(BUILD)/stall_paths.log
+	@grep -qE "^stall paths: .* 0 endpoints with negative slack" $(BUILD)/stall_paths.log
+
 picture: $(BUILD)/5_route.odb
 	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
