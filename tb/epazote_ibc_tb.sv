@@ -327,7 +327,8 @@ module epazote_ibc_tb;
       if (md_fire_last && md_valid !== 1'b0)
         fail("md_valid stayed high in the cycle after a transfer");
     end
-    if (md_fire)
+    // outputs before the first reset has acted are not judged
+    if (md_fire && md_check_on)
       check_result();
     md_waiting = md_valid && !md_ready;
     md_data_last = md_data;
