@@ -1,0 +1,70 @@
+# equivalence of the routed netlist with the RTL
+EQCHECK_NETLIST ?= $(BUILD)/5_route.v
+EQCHECK_WALL ?= 1200
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+EQCHECK_WRAPPERS := ibc_clock_gate ibc_reset_sync
+
+EQCHECK_LIBRARY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQCHECK_LIBRARIES = $(foreach vt,LVT SLVT,$(addprefix $(EQCHECK_LIBRARY_DIR)/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+	$(EQCHECK_LIBRARY_DIR)/fakeram_256x128.lib $(EQCHECK_LIBRARY_DIR)/fakeregfile_64x64.lib
+EQCHECK_LIBRARY_FLAGS = $(addprefix --lib ,$(EQCHECK_LIBRARIES))
+EQCHECK_COMMA := ,
+EQCHECK_JOB_EDITS = -e "s|@LIBRARIES@|$(subst ' ','$(EQCHECK_COMMA) ',$(patsubst %,'%',$(EQCHECK_LIBRARIES)))|" \
+	-e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL)|"
+
+# netlist of the routed design
+$(BUILD)/5_route.v: $(BUILD)/5_route.odb flow/netlist.tcl
+	$(LAYOUT_RUN) -log $(BUILD)/netlist.log flow/netlist.tcl > /dev/null
+
+# The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in the resolved
+# build folder with its inputs one level below.
+.PHONY: eqcheck
+eqcheck: $(EQCHECK_NETLIST) $(RTL_FILES) $(addprefix rtl/,$(addsuffix .v,$(EQCHECK_WRAPPERS))) \
+		tools/eqcheck.yaml tools/eqcheck_wrapper.yaml tools/eqcheck_stages.tcl tools/synth.tcl
+	@test -d "$(realpath $(BUILD))" || { echo "eqcheck: no build folder $(BUILD)"; exit 1; }
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/inputs/stages $(EQCHECK_DIR)/synth
+	date +%s > $(EQCHECK_DIR)/start
+
+# reference and netlist of the whole design, without the scan outputs that the RTL ties to 0
+	gatesyn ref --top $(TOP) -G LANES=$(LANES) --ignore-assertions $(EQCHECK_LIBRARY_FLAGS) \
+		--blackbox fakeram_256x128 --blackbox fakeregfile_64x64 --remove-port scan_out \
+		--findings $(EQCHECK_DIR)/inputs/$(TOP).findings.txt -o $(EQCHECK_DIR)/inputs/$(TOP).reference.v \
+		$(RTL_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(EQCHECK_NETLIST) \
+		> $(EQCHECK_DIR)/inputs/$(TOP).netlist.v
+	@grep -q '^ wire \[15:0\] scan_out;$$' $(EQCHECK_DIR)/inputs/$(TOP).netlist.v \
+		|| { echo "eqcheck: no scan_out port in $(EQCHECK_NETLIST)"; exit 1; }
+
+# inner stages of synthesis, which guide the proof
+	BUILD_DIR=$(EQCHECK_DIR) STAGES_DIR=$(EQCHECK_DIR)/inputs/stages SDC_MODE=flow TOP=$(TOP) LANES=$(LANES) \
+		THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" gatesyn tools/eqcheck_stages.tcl \
+		> $(EQCHECK_DIR)/stages.log 2>&1 || { tail -20 $(EQCHECK_DIR)/stages.log; exit 1; }
+
+# Synthesis reads the clock gate and reset synchronizer from flow/, so the RTL's own are proved equal to
+# those apart.
+	for wrapper in $(EQCHECK_WRAPPERS); do \
+		gatesyn ref --top $$wrapper -o $(EQCHECK_DIR)/inputs/$$wrapper.reference.v rtl/$$wrapper.v \
+			>> $(EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }; \
+		gatesyn --top $$wrapper $(EQCHECK_LIBRARY_FLAGS) --same-polarity --threads $(THREADS) \
+			-o $(EQCHECK_DIR)/inputs/$$wrapper.netlist.v flow/$$wrapper.v \
+			>> $(EQCHECK_DIR)/stages.log 2>&1 || { tail -20 $(EQCHECK_DIR)/stages.log; exit 1; }; \
+		sed $(EQCHECK_JOB_EDITS) -e "s|@NAME@|$$wrapper|g" tools/eqcheck_wrapper.yaml > $(EQCHECK_DIR)/$$wrapper.yaml; \
+	done
+	sed $(EQCHECK_JOB_EDITS) -e "s|@NAME@|$(TOP)|g" tools/eqcheck.yaml > $(EQCHECK_DIR)/$(TOP).yaml
+
+# Only exit 0 with an equivalent verdict passes. Exit 2 is no answer and fails like a difference.
+	@cd $(EQCHECK_DIR) && for job in $(EQCHECK_WRAPPERS) $(TOP); do \
+		eqcheck --config $$job.yaml > $$job.out 2>&1; \
+		status=$$?; \
+		verdict=$$(grep -h -o "Verdict: .*" $$job.out | tail -1); \
+		echo "eqcheck $$job: $${verdict:-no verdict}"; \
+		if [ $$status -ne 0 ] || [[ "$$verdict" != "Verdict: EQUIVALENT (exit 0)"* ]]; then \
+			grep -h "diagnosis:" $$job.out | head -12; \
+			echo "eqcheck: $$job fails with exit $$status, see $(EQCHECK_DIR)/$$job.out"; \
+			exit 1; \
+		fi; \
+	done
+	@echo "eqcheck: pass in $$(( $$(date +%s) - $$(cat $(EQCHECK_DIR)/start) )) s"
