@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the sign-off figure where the sign-off command timed the layout,
+and the flow's own report otherwise. Area is the standard-cell area without fill, taps or macros. A dash means the
+run did not measure the figure. Runs before the first landing were made in scratch folders from the commit named.
+
+===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
+run  stage reached       commit     WNS ps  TNS ps  hold ps  overflow  DRC  area um2  cells   record
+===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
+R1   synthesis, 4 and 8  d85fb63    -       -       -        -         -    -         71,196  ``lanes.rst``
+     lanes                                                                            (4 lanes)
+R2   detailed route      d85fb63    +5.8    0       +6.0     0         0    11,960    75,658  ``first_route.rst``
+R3   sign-off timing     6fc3f35    -4.2    -7.2    +2.5     -         -    -         -       ``first_route.rst``
+R4   sign-off timing,    24219dd    +18.5   0       -4.4     0         0    12,195    -       ``closure.rst``
+     layout
+R5   sign-off timing,    bfcea25    +17.6   0       +8.1     0         0    12,057    -       ``closure.rst``
+     layout
+R6   sign-off timing,    bfcea25    +13.8   0       +9.4     0         0    11,966    -       ``closure.rst``
+     layout
+R7   sign-off mutants    236de0c    -       -       -        -         -    -         -       ``mutants.rst``
+R8   whole sign-off      446844a    +13.8   0       +9.4     0         0    11,966    71,698  ``signoff.rst``
+===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option from run R8, and later runs are held to
+its figures.
