@@ -3,13 +3,13 @@ Runs
 
 Each row is a run that decided something. Slack is the sign-off figure where the sign-off command timed the layout,
 and the flow's own report otherwise. Area is the standard-cell area without fill, taps or macros. A dash means the
-run did not measure the figure. Runs before the first landing were made in scratch folders from the commit named.
+run did not measure the figure. The cells of R1 are those of the four-lane netlist. Runs before the first landing were made in scratch folders from the commit named.
 
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 run  stage reached       commit     WNS ps  TNS ps  hold ps  overflow  DRC  area um2  cells   record
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 R1   synthesis, 4 and 8  d85fb63    -       -       -        -         -    -         71,196  ``lanes.rst``
-     lanes                                                                            (4 lanes)
+     lanes
 R2   detailed route      d85fb63    +5.8    0       +6.0     0         0    11,960    75,658  ``first_route.rst``
 R3   sign-off timing     6fc3f35    -4.2    -7.2    +2.5     -         -    -         -       ``first_route.rst``
 R4   sign-off timing,    24219dd    +18.5   0       -4.4     0         0    12,195    -       ``closure.rst``
