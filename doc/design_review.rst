@@ -65,17 +65,17 @@ Review of the plan
      - With the row select at the window's east face, 1,024 read nets cross the last bank on M6.
      - serious
      - Even-word banks in the north row and odd-word banks in the south row, three 128-bit buses a row.
-     - placement and global route records in runs/
+     - run R6, congestion at global route (no edge over its real capacity, no router marker)
    * - DR-9
      - Rows beside a macro under 14 um get no taps, and the logic density was understated.
      - serious
      - Pin channels of at least 18 um, and the floorplan check fails on a short row.
-     - floorplan check, placement record in runs/
+     - floorplan check (rows and taps), runs R2 and R6
    * - DR-10
      - Five to seven lanes take two passes like four, and the cell estimate for a lane was low.
      - serious
      - ``LANES`` is 4 or 8, whichever places nearer 80,000 cells.
-     - synthesis record in runs/
+     - run R1 (71,196 cells at 4 lanes, 117,679 at 8)
    * - DR-11
      - Step limit 0 still refined the seed.
      - minor
@@ -91,12 +91,13 @@ Review of the plan
      - minor
      - The macro clock pins stay on the register tree, each behind a buffer of its own, so the banks are clocked
        level with their channel registers and need little hold repair.
-     - clock tree record in runs/
+     - runs R5 and R6 (macros and registers within 20 ps at the tree, hold +9.4 ps at FF in R8). The count of hold
+       buffers at the macros was not recorded.
    * - DR-14
      - The stage budget left out skew, so a stage has about 510 ps.
      - minor
      - Budget corrected, and the absolute-value and reduction stage is split.
-     - placement record in runs/
+     - runs R6 and R8 (setup +13.8 ps over every stage). No per-stage table was recorded.
 
 Cases read from the plan
 ------------------------
