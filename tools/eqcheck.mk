@@ -20,8 +20,8 @@ $(BUILD)/5_route.v: $(BUILD)/5_route.odb flow/netlist.tcl
 
 # The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in the resolved
 # build folder with its inputs one level below.
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST) $(RTL_FILES) $(addprefix rtl/,$(addsuffix .v,$(EQCHECK_WRAPPERS))) \
+.PHONY: equivalence
+equivalence: $(EQCHECK_NETLIST) $(RTL_FILES) $(addprefix rtl/,$(addsuffix .v,$(EQCHECK_WRAPPERS))) \
 		tools/eqcheck.yaml tools/eqcheck_wrapper.yaml tools/eqcheck_stages.tcl tools/synth.tcl
 	@test -d "$(realpath $(BUILD))" || { echo "eqcheck: no build folder $(BUILD)"; exit 1; }
 	rm -rf $(EQCHECK_DIR)
