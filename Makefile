@@ -145,7 +145,7 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # The CI list: every step runs, and the summary line counts them.
-CI_STEPS := function unit gds check-floorplan check-route signoff-early eqcheck xcheck
+CI_STEPS := function unit gds check-floorplan check-route signoff-early equivalence xcheck
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -75,7 +75,7 @@ wire length                    828,740 um
 =============================  ==================  =========================================
 
 The project's own scripts on the same layout (``make skew``, ``make stall-paths``, ``make scan-shift``,
-``make check-floorplan``, ``make check-route``, ``make xcheck``, ``make eqcheck``) all passed: core skew 48.1 ps at
+``make check-floorplan``, ``make check-route``, ``make xcheck``, ``make equivalence``) all passed: core skew 48.1 ps at
 SS and 33.1 ps at FF against 60 ps, stall causes reaching the 69 clock gate enables with 140.8 ps and the
 151 macro inputs with 79.5 ps to spare, every scan chain shifting 700 or 701 flops (298 on the ring chain) in order
 with its polarity, SLVT at 12.9% of cells after placement, and the routed netlist proved equal to the RTL.
