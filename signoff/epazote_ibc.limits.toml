@@ -89,3 +89,9 @@ min = 90.0
 [[goal]]
 figure = "bench_max_turnaround_cycles"
 max = 14.0
+
+# outline fixed at RTL freeze: 298.08 x 186.30 um die, 1.6:1, 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 55525.0
+max = 55540.0
