@@ -775,19 +775,27 @@ module ibc_step_control #(
     assign max_turnaround = turnaround_max;
 
     // schedule checks
+    // The checks start after the first synchronized reset, since the state before it is arbitrary.
     integer lane_index;
+    reg checks_armed = 1'b0;
 
     always @(posedge clk) begin
-        if (rst_n && turnaround_capture && !stall) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checks_armed && rst_n && turnaround_capture && !stall) begin
             assert (turnaround_measured <= 8'd14);
         end
-        if (rst_n && !stall && update_pass_ends) begin
+        if (checks_armed && rst_n && !stall && update_pass_ends) begin
             assert (decision_valid && decision_slot == next_slot);
         end
-        if (rst_n && !stall && seed_costed) begin
+        if (checks_armed && rst_n && !stall && seed_costed) begin
             assert (decision_found);
         end
-        if (rst_n && lane_satd_valid[0]) begin
+        if (checks_armed && rst_n && lane_satd_valid[0]) begin
             for (lane_index = 1; lane_index < LANES; lane_index = lane_index + 1) begin
                 assert (lane_satd_valid[lane_index] && lane_satd_slot[lane_index * 2 +: 2] == lane_slot);
             end
