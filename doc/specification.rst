@@ -319,11 +319,26 @@ the chains are inserted by the flow.
 Floorplan
 ---------
 
-The block is a rectangle 1.6 times as wide as high. The core is sized for 63% starting utilization, counted as the
-standard cells of the synthesized netlist, every flop at the size of its scan twin, plus the macros, over the core
-area. At ``LANES = 4`` synthesis gives 11,003 um2 of cells and the macros take 22,706 um2, so the core is
-293.76 x 181.98 um inside a margin of 2.16 um, a common multiple of the row height and the M4 pitch. The outline
-is fixed at RTL freeze from the measured area.
+The block is a rectangle 1.6 times as wide as high. The core was sized for 63% starting utilization, counted as
+the standard cells of the synthesized netlist, every flop at the size of its scan twin, plus the macros, over the
+core area. The margin m of 2.16 um between die and core is a common multiple of the row height and the M4 pitch.
+For a core area A the core height h solves (1.6 (h + 2m) - 2m) h = A, and is then rounded to whole rows of
+0.27 um, with the width rounded to whole sites of 0.054 um. In run R8, at ``LANES = 4``, synthesis gave
+11,008 um2 of cells and the macros take 22,706 um2, so A is 53,514 um2 and the core 293.91 x 182.08 um before
+rounding.
+
+The outline was frozen at RTL freeze with the rounded figures of R8:
+
+========  ================  ==========  ================================
+outline   size um           area um2    rows and sites
+========  ================  ==========  ================================
+die       298.08 x 186.30   55,532
+core      293.76 x 181.98   53,458      674 rows of 5,440 sites
+========  ================  ==========  ================================
+
+The floorplan script takes these numbers and prints the starting utilization of the netlist that it places, with
+the core that the derivation would give. The floorplan check requires a die and core equal to the frozen ones, and
+a starting utilization of 62 to 64% on the frozen core (63.06% in R8).
 
 The window fills the west 205.76 um of the core in two rows of eight banks, flush with the north and south core
 edges. The north row holds the even-word banks 0 to 7 and the south row the odd-word banks 8 to 15, so each read

@@ -28,9 +28,14 @@ set core_ux [microns [$core xMax]]
 set core_uy [microns [$core yMax]]
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 
-# outline
+# outline, frozen at RTL freeze
 set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {abs($aspect - 1.6) < 0.016}] "die [microns [$die dx]] x [microns [$die dy]] um, [format %.3f $aspect]:1"
+set frozen [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round(298.08 * $dbu)
+    && [$die yMax] == round(186.30 * $dbu) && [$core xMin] == round(2.16 * $dbu) && [$core yMin] == round(2.16 * $dbu)
+    && [$core dx] == round(293.76 * $dbu) && [$core dy] == round(181.98 * $dbu)}]
+verdict outline [expr {$frozen && abs($aspect - 1.6) < 0.016}] \
+    "die [microns [$die dx]] x [microns [$die dy]] um, [format %.3f $aspect]:1, core [microns [$core dx]] x\
+    [microns [$core dy]] um at ([microns [$core xMin]], [microns [$core yMin]]), frozen 298.08 x 186.3 and 293.76 x 181.98"
 
 # utilization at placement start
 if {$stage eq "floorplan"} {
@@ -41,7 +46,7 @@ if {$stage eq "floorplan"} {
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $area / $core_area}]
-    verdict utilization [expr {abs($utilization - 63.0) < 0.5}] "[format %.2f $utilization]% of the core"
+    verdict utilization [expr {$utilization >= 62.0 && $utilization <= 64.0}] "[format %.2f $utilization]% of the core, 62 to 64%"
 }
 
 # window banks and source buffer

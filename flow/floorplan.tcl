@@ -16,21 +16,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline
+# outline, frozen at RTL freeze
 # The margin is a common multiple of the row height and the M4 pitch, so that rows and tracks line up.
-set utilization 0.63
-set aspect 1.6
+set die_width 298.08
+set die_height 186.30
+set width 293.76
+set height 181.98
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 6.4 * $core_area)) / 3.2}]
 set rows [expr {round($height / $row_height)}]
-set height [expr {$rows * $row_height}]
-set sites [expr {round(($aspect * ($height + 2 * $margin) - 2 * $margin) / $site_width)}]
-set width [expr {$sites * $site_width}]
+set sites [expr {round($width / $site_width)}]
+if {abs($width + 2 * $margin - $die_width) > 1e-6 || abs($height + 2 * $margin - $die_height) > 1e-6
+        || abs($rows * $row_height - $height) > 1e-6 || abs($sites * $site_width - $width) > 1e-6} {
+    error "floorplan: core $width x $height um does not fill die $die_width x $die_height um on the row and site grid"
+}
+
+# starting utilization, and the core that 63% at 1.6:1 would give
+set utilization [expr {100 * ($cell_area + $macro_area) / $width / $height}]
+set derived_area [expr {($cell_area + $macro_area) / 0.63}]
+set derived_height [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 6.4 * $derived_area)) / 3.2}]
+set derived_width [expr {1.6 * ($derived_height + 2 * $margin) - 2 * $margin}]
 puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2,\
-      core [format %.3f $width] x [format %.3f $height] um, [format %.2f [expr {100 * ($cell_area + $macro_area) / $width / $height}]]%"
+      core [format %.3f $width] x [format %.3f $height] um, [format %.2f $utilization]%"
+puts "floorplan: 63% at 1.6:1 would give a core of [format %.2f $derived_width] x [format %.2f $derived_height] um"
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source $platform/openRoad/make_tracks.tcl
