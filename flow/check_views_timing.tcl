@@ -9,7 +9,8 @@ set tolerance 2.0
 # constraints of the comparison
 # The standalone functional constraints are taken with every port delay at 0 from the clock edge at the port, so
 # that each slack is the period less the arc. The derates stay on both sides, because the model holds them in its
-# checks but not in its delays, as a derate on cell delays expects.
+# checks but not in its delays, as a derate on cell delays expects. The macros' own derates name cells that lie
+# inside the model, so the model side leaves them out.
 set source [open $handoff/${top}_func.sdc]
 set lines [split [read $source] "\n"]
 close $source
@@ -17,6 +18,9 @@ set context $build/handoff_check_${side}_$pvt.sdc
 set target [open $context w]
 foreach line $lines {
     if {[regexp {^set_driving_cell } $line]} {
+        continue
+    }
+    if {$side eq "model" && [regexp {^set_timing_derate .*get_lib_cells} $line]} {
         continue
     }
     if {[regsub {^(set_(input|output)_delay) \S+} $line {\1 0} line]} {
