@@ -19,10 +19,12 @@ FLOORPLAN_FILES := flow/floorplan.tcl flow/pins.tcl flow/power.tcl flow/scan_swa
 PLACE_FILES := flow/place.tcl flow/scan_stitch.tcl
 CTS_FILES := flow/cts.tcl
 ROUTE_FILES := flow/route.tcl
+ECO_FILES := flow/eco.tcl
 GDS_FILES := flow/gds.py
 
-.PHONY: all synth floorplan place cts route gds signoff-early check-floorplan check-route picture unit function ci signoff clean FORCE
-all: route
+.PHONY: all synth floorplan place cts route eco gds signoff-early check-floorplan check-route picture unit function ci \
+	signoff clean FORCE
+all: eco
 
 # Each stage's inputs are summed by content, and a stage runs again only when its sum changes.
 define content_sum
@@ -79,11 +81,24 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sum $(BUILD)/4_cts.odb
 
 route: $(BUILD)/5_route.odb
 
+# post-route repair in both modes at both corners, with the margins that it keeps in ps
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+$(BUILD)/eco.sum: $(BUILD)/route.sum FORCE
+	$(call content_sum,$< $(FLOW_COMMON) $(ECO_FILES),$(LAYOUT_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/5_route.odb
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(LAYOUT_RUN) -log $(BUILD)/eco.log \
+		flow/eco.tcl > /dev/null || { rm -f $@; tail -20 $(BUILD)/eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/eco.log
+
+eco: $(BUILD)/6_final.odb
+
 # layout
-$(BUILD)/gds.sum: $(BUILD)/route.sum FORCE
+$(BUILD)/gds.sum: $(BUILD)/eco.sum FORCE
 	$(call content_sum,$< $(GDS_FILES),$(LAYOUT_VERSION))
 
-$(BUILD)/6_final.gds: $(BUILD)/gds.sum $(BUILD)/5_route.odb
+$(BUILD)/6_final.gds: $(BUILD)/gds.sum $(BUILD)/6_final.odb
 	klayout -zz -r flow/gds.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 
 gds: $(BUILD)/6_final.gds
@@ -98,7 +113,7 @@ check-floorplan: $(BUILD)/3_place.odb
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/3_place.def
 
-check-route: $(BUILD)/5_route.odb
+check-route: $(BUILD)/6_final.odb
 	$(LAYOUT_RUN) flow/check_route.tcl > $(BUILD)/check_route.log 2>&1 || { grep -E "pass|FAIL|rror" $(BUILD)/check_route.log; exit 1; }
 	@grep -E "^[a-z-]+ +(pass|FAIL)|check:" $(BUILD)/check_route.log
 	@! grep -E "STA-0366|STA-0567" $(BUILD)/check_route.log
@@ -106,8 +121,8 @@ check-route: $(BUILD)/5_route.odb
 .PHONY: scan-shift
 SCAN_DIR := $(BUILD_DIR)/scan
 
-# shift through every chain of the routed netlist
-scan-shift: $(BUILD)/5_route.odb
+# shift through every chain of the final netlist
+scan-shift: $(BUILD)/6_final.odb
 	@mkdir -p $(SCAN_DIR)
 	SCAN_DIR=$(SCAN_DIR) $(LAYOUT_RUN) flow/scan_chains.tcl > $(SCAN_DIR)/chains.log 2>&1 \
 		|| { tail -5 $(SCAN_DIR)/chains.log; exit 1; }
@@ -115,7 +130,7 @@ scan-shift: $(BUILD)/5_route.odb
 
 .PHONY: skew
 # core clock skew at each corner, in a session of its own
-skew: $(BUILD)/5_route.odb
+skew: $(BUILD)/6_final.odb
 	@status=0; \
 	for corner in slow fast; do \
 		CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/skew.tcl > $(BUILD)/skew_$$corner.log 2>&1 || status=1; \
@@ -126,14 +141,14 @@ skew: $(BUILD)/5_route.odb
 
 .PHONY: stall-paths
 # paths from the registered stall causes at the slow corner
-stall-paths: $(BUILD)/5_route.odb
+stall-paths: $(BUILD)/6_final.odb
 	CHECK_CORNER=slow $(LAYOUT_RUN) flow/stall_paths.tcl > $(BUILD)/stall_paths.log 2>&1 \
 		|| { grep -E "^u_stall|^cause|^stall|rror" $(BUILD)/stall_paths.log; exit 1; }
 	@grep -E "^u_stall|^cause|^stall" $(BUILD)/stall_paths.log
 	@grep -qE "^stall paths: .* 0 endpoints with negative slack" $(BUILD)/stall_paths.log
 
-picture: $(BUILD)/5_route.odb
-	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+picture: $(BUILD)/6_final.odb
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@test -s $(BUILD)/layout.png
 

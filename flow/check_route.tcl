@@ -1,4 +1,4 @@
-set stage_input $::env(BUILD_DIR)/5_route.odb
+set stage_input $::env(BUILD_DIR)/6_final.odb
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -64,8 +64,12 @@ foreach net [$block getNets] {
     }
 }
 verdict routed [expr {$unrouted == 0}] "$unrouted signal nets without wires"
+# The last router run is that of the ECO stage where it routed.
 set markers 0
 set report $reports/route_drc.rpt
+if {[file exists $reports/eco_drc.rpt]} {
+    set report $reports/eco_drc.rpt
+}
 if {![file exists $report]} {
     verdict drc 0 "no router report $report"
 } else {
@@ -101,13 +105,15 @@ foreach line $lines {
 }
 verdict constrained [expr {![llength $loose]}] "[llength $loose] unconstrained endpoints [lrange $loose 0 4]"
 set unmatched 0
-set handle [open $::env(BUILD_DIR)/route.log]
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {STA-(0366|0567|1554)} $line] || [string match "*matches nothing*" $line]} {
-        incr unmatched
+foreach log {route.log eco.log} {
+    set handle [open $::env(BUILD_DIR)/$log]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {STA-(0366|0567|1554)} $line] || [string match "*matches nothing*" $line]} {
+            incr unmatched
+        }
     }
+    close $handle
 }
-close $handle
 verdict sdc-matches [expr {$unmatched == 0}] "$unmatched constraints that match nothing"
 
 # slack at both corners on the extracted wires

@@ -21,7 +21,7 @@ options.lefdef_config.lef_files = [
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
-layout.read(build + "/5_route.def", options)
+layout.read(build + "/6_final.def", options)
 top = layout.top_cell()
 
 # cell layouts in place of their abstracts

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/6_final.odb
 
 # Fill, decap and tap cells carry no logic, so the netlist leaves them out.
 set physical {}
@@ -9,4 +9,4 @@ foreach library [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical $::env(BUILD_DIR)/5_route.v
+write_verilog -remove_cells $physical $::env(BUILD_DIR)/6_final.v

@@ -13,7 +13,7 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/6_final.odb
 
 # functional mode, propagated clocks on the extracted tree
 set ::env(SDC_MODE) func

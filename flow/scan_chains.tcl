@@ -1,9 +1,9 @@
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/6_final.odb
 set block [ord::get_db_block]
 set scan_dir $::env(SCAN_DIR)
 file mkdir $scan_dir
 
-# routed netlist, without fill, decap and tap cells
+# final netlist, without fill, decap and tap cells, under the file name that the shift bench reads
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {

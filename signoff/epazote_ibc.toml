@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/epazote_ibc/synth/epazote_ibc.v"
-def = "build/epazote_ibc/5_route.def"
+def = "build/epazote_ibc/6_final.def"
 gds = "build/epazote_ibc/6_final.gds"
 
 [[mode]]
