@@ -1,5 +1,5 @@
-# equivalence of the routed netlist with the RTL
-EQCHECK_NETLIST ?= $(BUILD)/5_route.v
+# equivalence of the final netlist with the RTL
+EQCHECK_NETLIST ?= $(BUILD)/6_final.v
 EQCHECK_WALL ?= 1200
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 EQCHECK_WRAPPERS := ibc_clock_gate ibc_reset_sync
@@ -14,8 +14,8 @@ EQCHECK_COMMA := ,
 EQCHECK_JOB_EDITS = -e "s|@LIBRARIES@|$(subst ' ','$(EQCHECK_COMMA) ',$(patsubst %,'%',$(EQCHECK_LIBRARIES)))|" \
 	-e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL)|"
 
-# netlist of the routed design
-$(BUILD)/5_route.v: $(BUILD)/5_route.odb flow/netlist.tcl
+# netlist of the final layout
+$(BUILD)/6_final.v: $(BUILD)/6_final.odb flow/netlist.tcl
 	$(LAYOUT_RUN) -log $(BUILD)/netlist.log flow/netlist.tcl > /dev/null
 
 # The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in the resolved
