@@ -23,7 +23,7 @@ ECO_FILES := flow/eco.tcl
 GDS_FILES := flow/gds.py
 
 .PHONY: all synth floorplan place cts route eco gds signoff-early check-floorplan check-route picture unit function ci \
-	signoff clean FORCE
+	signoff signoff-run clean FORCE
 all: eco
 
 # Each stage's inputs are summed by content, and a stage runs again only when its sum changes.
@@ -159,20 +159,30 @@ unit:
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
-# The CI list: every step runs, and the summary line counts them.
+# Every step of a list runs, each gets a line, and the summary line counts them.
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(2); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "$(1): $$step passed"; \
+		else failed=$$((failed + 1)); echo "$(1): $$step FAILED"; fi; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
 CI_STEPS := function unit gds check-floorplan check-route signoff-early equivalence xcheck
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,ci,$(CI_STEPS))
 
-# the whole sign-off of the routed layout, with the project's own checks
-signoff: gds check-floorplan check-route xcheck unit picture
+# the sign-off command, which reads the layout from the build folder that [files] names
+signoff-run: $(BUILD)/6_final.gds
+	@test "$(BUILD)" = "build/$(TOP)" || { echo "signoff-run: [files] names build/$(TOP), not $(BUILD)"; exit 1; }
 	signoff run signoff/$(TOP).toml -j 8
+
+# the whole sign-off of the final layout, with every check of the project's own
+SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xcheck equivalence unit picture signoff-run
+signoff:
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 clean:
 	rm -rf $(BUILD_DIR)

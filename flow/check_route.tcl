@@ -83,6 +83,20 @@ if {![file exists $report]} {
     verdict drc [expr {$markers == 0 || [listed epazote_ibc:routing]}] "$markers router markers"
 }
 
+# threshold mix of the final cells
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP_POST}} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+verdict slvt [expr {$share <= 25.0}] "[format %.1f $share]% of $cells cells, at most 25%"
+
 # constraints
 check_setup -verbose -unconstrained_endpoints > $reports/check_setup.rpt
 set handle [open $reports/check_setup.rpt]
