@@ -34,7 +34,9 @@ Slack is in ps.
 
 The stage reads fast-corner hold 2.8 ps better than the sign-off command on the same path, from
 ``u_window.write_data[21]`` to ``wd_in[21]`` of bank 0, and the shift-mode setup of the ring outputs 25 ps worse.
-The hold margin of 5 ps covers the first. Setup in the functional mode agrees within 0.3 ps.
+The hold margin of 5 ps covers the first. Setup in the functional mode agrees within 0.3 ps. The constraints
+define no generated clock, and the sign-off command reads one extraction at every corner, so the two corners of one
+session neither mix clock latencies nor take different parasitics here.
 
 Repair path
 -----------
