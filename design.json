@@ -66,7 +66,9 @@
       "+test=traffic_resets",
       "+test=turnaround",
       "+test=window_map",
-      "+test=tile_edges"
+      "+test=tile_edges",
+      "+test=pointer",
+      "+test=stall_lengths"
     ]
   },
   "spec": "doc/specification.rst",

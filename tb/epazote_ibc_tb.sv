@@ -24,6 +24,24 @@ module epazote_ibc_tb;
   localparam int OP_AREA_WORDS = 12;
   localparam int OP_RING_FRAMES = 13;
   localparam int OP_END = 14;
+  localparam int OP_GROUP = 15;
+  localparam int OP_INJECT = 16;
+  localparam int OP_GROUP_END = 17;
+  localparam int OP_SWEEP = 18;
+
+  localparam int INJECT_POINTER = 1;
+  localparam int INJECT_WRITES = 2;
+  localparam int INJECT_MD_LOW = 3;
+  localparam int INJECT_TABLE_FULL = 4;
+
+  localparam int GROUP_NO_STALL = 1;
+  localparam int GROUP_STALL = 2;
+  localparam int GROUP_BOUND = 4;
+  localparam int NO_REFERENCE = 'hffff;
+  localparam int MAX_GROUPS = 256;
+
+  localparam int SWEEP_RAMP = 1;
+  localparam int SWEEP_BURST = 2;
 
   localparam int FLAG_ASYNC = 1;
   localparam int FLAG_ALIGN_RING = 2;
@@ -214,6 +232,28 @@ module epazote_ibc_tb;
   longint counter_quiet_after = 0;
   logic [31:0] counter_seen [10];
 
+  // port timing of blocks and groups
+  longint header_cycle [MAX_BLOCKS];
+  longint md_rise_cycle [MAX_BLOCKS];
+  longint last_md_rise = -1;
+  bit md_valid_seen = 1'b0;
+  longint first_header = -1;
+  longint last_result = -1;
+  longint result_gaps [2] = '{0, 0};
+  int result_count [2] = '{0, 0};
+  longint group_start = 0;
+  int group_first_block = 0;
+  int group_x [MAX_GROUPS];
+  int group_latency [MAX_GROUPS];
+  int group_stall [MAX_GROUPS];
+  longint work_offset = -1;
+  int lane_passes = 0;
+  logic [31:0] mark_stall = '0;
+  logic [31:0] mark_work = '0;
+  logic [31:0] mark_lane = '0;
+  int pointer_hold_left = 0;
+  logic [7:0] pointer_hold_value = '0;
+
   // helpers
   function automatic int block_base(int index);
     return BLOCK_BASE + BLOCK_WORDS * index;
@@ -327,6 +367,11 @@ module epazote_ibc_tb;
       if (md_fire_last && md_valid !== 1'b0)
         fail("md_valid stayed high in the cycle after a transfer");
     end
+    if (md_check_on && md_valid === 1'b1 && !md_valid_seen && md_next < MAX_BLOCKS) begin
+      md_rise_cycle[md_next] = cycle;
+      last_md_rise = cycle;
+    end
+    md_valid_seen = md_valid === 1'b1;
     // outputs before the first reset has acted are not judged
     if (md_fire && md_check_on)
       check_result();
@@ -351,6 +396,10 @@ module epazote_ibc_tb;
       else
         fail(message);
     end
+    // each result is charged the gap since the previous one, the first one the gap since the first header
+    result_gaps[block_size16(md_next)] += cycle - (last_result < 0 ? first_header : last_result);
+    result_count[block_size16(md_next)]++;
+    last_result = cycle;
     md_next++;
     results_since_clear++;
     lane_rows_least += 8 * longint'(expect_word[95:80]);
@@ -587,7 +636,10 @@ module epazote_ibc_tb;
   end
 
   always @(posedge clk) begin
-    if (pointer_pulse_left > 0) begin
+    if (pointer_hold_left > 0) begin
+      pointer_hold_left--;
+      rec_ptr <= pointer_hold_value;
+    end else if (pointer_pulse_left > 0) begin
       pointer_pulse_left--;
       rec_ptr <= pointer_base - 8'd100;
     end else begin
@@ -705,6 +757,11 @@ module epazote_ibc_tb;
         core_edge();
         if (seed_fire && seed_valid) begin
           word++;
+          if (word == 1) begin
+            header_cycle[index] = cycle;
+            if (first_header < 0)
+              first_header = cycle;
+          end
           if (word == 3) begin
             seed_done[index] = 1'b1;
             seed_valid = 1'b0;
@@ -717,6 +774,8 @@ module epazote_ibc_tb;
           seed_valid = 1'b0;
           return;
         end
+        if (word > 0 && seed_valid && !seed_fire && pending_resets == 0 && !core_recovering)
+          fail($sformatf("seed transfer %0d of block %0d refused after its header was taken", word, index));
       end
       follows = 1'b0;
       if (!seed_valid || seed_fire) begin
@@ -1008,6 +1067,23 @@ module epazote_ibc_tb;
     end
   endtask
 
+  // throughput from port transfers: the span runs from the first header taken to the last result taken
+  task automatic throughput_figures(logic [31:0] stall_value);
+    longint span;
+    int blocks;
+    span = last_result - first_header;
+    blocks = result_count[0] + result_count[1];
+    if (first_header < 0 || last_result <= first_header || result_count[0] == 0 || result_count[1] == 0)
+      fail("the workload gives no span of results for both block sizes");
+    $display("FIGURE blocks_per_second %0.0f", real'(blocks) * 1.0e9 / (real'(span) * period_ns));
+    $display("FIGURE cycles_per_block %0.1f", real'(span) / real'(blocks));
+    $display("FIGURE cycles_per_block_8x8 %0.1f", real'(result_gaps[0]) / real'(result_count[0]));
+    $display("FIGURE cycles_per_block_16x16 %0.1f", real'(result_gaps[1]) / real'(result_count[1]));
+    $display("FIGURE blocks_8x8 %0d", result_count[0]);
+    $display("FIGURE blocks_16x16 %0d", result_count[1]);
+    $display("FIGURE stall_share_pct %0.2f", 100.0 * real'(stall_value) / real'(span));
+  endtask
+
   task automatic check_counters(int flags, bit print);
     logic [31:0] values [10];
     ring_drain();
@@ -1058,7 +1134,211 @@ module epazote_ibc_tb;
           fail("WORK_CYCLES is zero in the workload");
         percent = 100.0 * real'(values[REG_LANE_BUSY]) / real'(values[REG_WORK_CYCLES]);
         $display("FIGURE lane_occupancy_pct %0.1f", percent);
+        throughput_figures(values[REG_STALL_CYCLES]);
       end
+    end
+  endtask
+
+  // groups of blocks timed at the ports
+  // a group starts on a multiple of eight cycles after the last result, which a seed's end puts on the slot grid, so
+  // that a group sent again meets the same slot phase, and each stall cycle must then delay its last result by one
+  task automatic read_marks(output logic [31:0] stall_value, output logic [31:0] work_value,
+                            output logic [31:0] lane_value);
+    ring_drain();
+    wait_ring_cycles(24);
+    ring_read(REG_STALL_CYCLES, stall_value);
+    ring_read(REG_WORK_CYCLES, work_value);
+    ring_read(REG_LANE_BUSY, lane_value);
+  endtask
+
+  task automatic group_begin(logic [127:0] op, int epoch);
+    bit cut;
+    int index;
+    index = field16(op, 0);
+    if (index >= MAX_GROUPS)
+      fail($sformatf("group %0d out of range", index));
+    wait_idle(epoch, cut);
+    if (cut)
+      fail("a core reset cut a timed group");
+    read_marks(mark_stall, mark_work, mark_lane);
+    if (last_md_rise < 0)
+      fail("a timed group has no earlier result to align to");
+    @(posedge clk);
+    while ((cycle - last_md_rise) % 8 != 0)
+      @(posedge clk);
+    group_start = cycle;
+    group_first_block = blocks_started;
+    group_x[index] = field16(op, 1);
+  endtask
+
+  task automatic group_finish(logic [127:0] op, int epoch);
+    bit cut;
+    int index;
+    int reference;
+    int flags;
+    int last;
+    longint latency;
+    longint span;
+    longint work_left;
+    logic [31:0] stall_value;
+    logic [31:0] work_value;
+    logic [31:0] lane_value;
+    longint stall;
+    longint work;
+    longint lane;
+    longint lane_least;
+    longint lane_most;
+    logic [127:0] expect_word;
+    index = field16(op, 0);
+    reference = field16(op, 1);
+    flags = field16(op, 2);
+    wait_idle(epoch, cut);
+    if (cut)
+      fail("a core reset cut a timed group");
+    last = blocks_started - 1;
+    if (last < group_first_block)
+      fail($sformatf("group %0d holds no block", index));
+    read_marks(stall_value, work_value, lane_value);
+    stall = longint'(stall_value - mark_stall);
+    work = longint'(work_value - mark_work);
+    lane = longint'(lane_value - mark_lane);
+    latency = md_rise_cycle[last] - group_start;
+    span = md_rise_cycle[last] - header_cycle[group_first_block];
+    lane_least = 0;
+    lane_most = 0;
+    for (int b = group_first_block; b <= last; b++) begin
+      expect_word = case_words[block_base(b) + 3];
+      lane_least += 8 * longint'(expect_word[95:80]);
+      lane_most += 8 * longint'(expect_word[111:96]);
+    end
+    $display("group %0d: x %0d latency %0d stall %0d work %0d lane busy %0d", index, group_x[index], latency, stall,
+             work, lane);
+    group_latency[index] = int'(latency);
+    group_stall[index] = int'(stall);
+
+    if (reference != NO_REFERENCE) begin
+      if (latency - group_latency[reference] != stall - group_stall[reference])
+        fail($sformatf("group %0d: last result %0d cycles later than in group %0d, but %0d more stall cycles",
+                       index, latency - group_latency[reference], reference, stall - group_stall[reference]));
+    end
+
+    // exact counters of the group
+    if (lane == lane_most && lane_passes != 1 && lane_least != lane_most)
+      lane_passes = 2;
+    else if (lane == lane_least && lane_passes != 2 && lane_least != lane_most)
+      lane_passes = 1;
+    else if (!(lane == lane_least && lane == lane_most))
+      fail($sformatf("group %0d: LANE_BUSY rose by %0d, expected %0d at one pass a step or %0d at two, as before",
+                     index, lane, lane_least, lane_most));
+    // WORK_CYCLES counts the non-stall cycles from the first header to the last push, so it differs from the span
+    // at the ports by the same intake and result latency in every group
+    work_left = span - stall - work;
+    if (work_offset < 0)
+      work_offset = work_left;
+    else if (work_left != work_offset)
+      fail($sformatf("group %0d: WORK_CYCLES rose by %0d over a span of %0d cycles with %0d stalled, %0d short %s %0d",
+                     index, work, span, stall, work_left, "of it, where the first group was", work_offset));
+    if ((flags & GROUP_NO_STALL) != 0 && stall != 0)
+      fail($sformatf("group %0d: %0d stall cycles where no stall cause may arise", index, stall));
+    if ((flags & GROUP_STALL) != 0 && stall == 0)
+      fail($sformatf("group %0d: no stall cycle in a group built to stall", index));
+    if ((flags & GROUP_BOUND) != 0 && latency > field16(op, 3))
+      fail($sformatf("group %0d: last result %0d cycles after the group start, later than %0d", index, latency,
+                     field16(op, 3)));
+    mark_stall = stall_value;
+    mark_work = work_value;
+    mark_lane = lane_value;
+  endtask
+
+  task automatic inject(logic [127:0] op);
+    fork
+      begin
+        automatic int kind = field16(op, 0);
+        automatic int offset = field16(op, 1);
+        automatic int length = field16(op, 2);
+        automatic int value = field16(op, 3);
+        automatic longint start = group_start;
+        automatic int first = group_first_block;
+        while (cycle < start + offset)
+          @(posedge clk);
+        #(DRIVE_SKEW);
+        case (kind)
+          INJECT_POINTER: begin
+            pointer_hold_value = 8'(value);
+            pointer_hold_left = length;
+          end
+          INJECT_WRITES: begin
+            for (int i = 0; i < length; i++)
+              write_queue.push_back(value);
+          end
+          INJECT_MD_LOW: md_low_left = length;
+          INJECT_TABLE_FULL: begin
+            // from the cycle after the last seed transfer of the block that fills the table
+            while (!seed_done[first + length - 1])
+              @(posedge clk);
+            while (cycle < start + value) begin
+              core_edge();
+              if (seed_ready !== 1'b0)
+                fail($sformatf("seed_ready is not low while the block table holds blocks %0d to %0d", first,
+                               first + length - 1));
+            end
+          end
+          default: fail($sformatf("unknown injection %0d", kind));
+        endcase
+      end
+    join_none
+  endtask
+
+  // stall lengths over groups that differ in one cycle count x
+  task automatic sweep_check(logic [127:0] op);
+    int first;
+    int count;
+    int kind;
+    int parameter_value;
+    int boundary;
+    int most;
+    first = field16(op, 0);
+    count = field16(op, 1);
+    kind = field16(op, 2);
+    parameter_value = field16(op, 3);
+    if (kind == SWEEP_RAMP) begin
+      // a pointer or md_ready held one cycle longer holds the pipeline one cycle longer, once it holds it at all
+      boundary = -1;
+      for (int g = first; g < first + count; g++)
+        if (boundary < 0 && group_stall[g] != 0)
+          boundary = g;
+      if (boundary <= first || boundary + 1 >= first + count)
+        fail($sformatf("groups %0d to %0d: the first stall (at group %0d) is not inside the sweep", first,
+                       first + count - 1, boundary));
+      if (group_x[boundary] != group_x[boundary - 1] + 1 || group_x[boundary + 1] != group_x[boundary] + 1)
+        fail($sformatf("groups %0d to %0d: the sweep is not one cycle apart at its first stall", first,
+                       first + count - 1));
+      if (group_stall[boundary] != 1 || group_stall[boundary + 1] != 2)
+        fail($sformatf("groups %0d to %0d: stalls of %0d and %0d cycles one and two cycles past the boundary",
+                       first, first + count - 1, group_stall[boundary], group_stall[boundary + 1]));
+      for (int g = boundary; g < first + count; g++)
+        if (group_stall[g] - group_stall[boundary] != group_x[g] - group_x[boundary])
+          fail($sformatf("group %0d: %0d stall cycles where %0d follow from group %0d", g, group_stall[g],
+                         group_stall[boundary] + group_x[g] - group_x[boundary], boundary));
+      $display("sweep %0d to %0d: first stall at x %0d, stalls of 1 to %0d cycles", first, first + count - 1,
+               group_x[boundary], group_stall[first + count - 1]);
+    end else if (kind == SWEEP_BURST) begin
+      // every write of a burst to one word collides once the first one has, so a burst stalls at most its length
+      most = 0;
+      for (int g = first; g < first + count; g++) begin
+        if (group_stall[g] > parameter_value)
+          fail($sformatf("group %0d: %0d stall cycles from a burst of %0d writes", g, group_stall[g],
+                         parameter_value));
+        if (group_stall[g] > most)
+          most = group_stall[g];
+      end
+      if (most != parameter_value)
+        fail($sformatf("groups %0d to %0d: no burst of %0d writes stalled for its whole length (longest %0d)", first,
+                       first + count - 1, parameter_value, most));
+      $display("bursts %0d to %0d: %0d writes stall up to %0d cycles", first, first + count - 1, parameter_value,
+               most);
+    end else begin
+      fail($sformatf("unknown sweep %0d", kind));
     end
   endtask
 
@@ -1193,6 +1473,10 @@ module epazote_ibc_tb;
           if (!cut)
             check_counters(field16(op, 0), 1'b0);
         end
+        OP_GROUP: group_begin(op, epoch);
+        OP_INJECT: inject(op);
+        OP_GROUP_END: group_finish(op, epoch);
+        OP_SWEEP: sweep_check(op);
         OP_RING_FRAMES: begin
           for (int i = 0; i < field16(op, 0); i++)
             random_frame();

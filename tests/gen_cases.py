@@ -31,6 +31,23 @@ OP_CHECK_COUNTERS = 11
 OP_AREA_WORDS = 12
 OP_RING_FRAMES = 13
 OP_END = 14
+OP_GROUP = 15
+OP_INJECT = 16
+OP_GROUP_END = 17
+OP_SWEEP = 18
+
+INJECT_POINTER = 1
+INJECT_WRITES = 2
+INJECT_MD_LOW = 3
+INJECT_TABLE_FULL = 4
+
+GROUP_NO_STALL = 1
+GROUP_STALL = 2
+GROUP_BOUND = 4
+NO_REFERENCE = 0xFFFF
+
+SWEEP_RAMP = 1
+SWEEP_BURST = 2
 
 STATUS_CODES = {"illegal": 1, "unmarked": 2, "ended": 3}
 
@@ -106,7 +123,8 @@ class Case:
         self.ops = []
         self.limit_cycles = 0
         self.pointer = None
-        self.stats = {"seeds": 0, "illegal": 0, "unmarked": 0, "steps": 0, "no_vector": 0, "size16": 0}
+        self.stats = {"seeds": 0, "illegal": 0, "unmarked": 0, "steps": 0, "no_vector": 0, "size16": 0,
+                      "all_masked": 0}
 
     # ops
     def knobs(self, md_ready_pct=100, seed_gap_pct=0, source_gap_pct=0, background_period=0,
@@ -210,6 +228,21 @@ class Case:
         self.ops.append(op_word(OP_RING_FRAMES, count))
         self.limit_cycles += 60 * count
 
+    def group(self, index, x=0):
+        self.ops.append(op_word(OP_GROUP, index, x))
+        self.limit_cycles += 800
+
+    def inject(self, kind, offset, length, value=0):
+        self.ops.append(op_word(OP_INJECT, kind, offset, length, value))
+        self.limit_cycles += offset + length
+
+    def group_end(self, index, reference=NO_REFERENCE, flags=0, bound=0):
+        self.ops.append(op_word(OP_GROUP_END, index, reference, flags, bound))
+        self.limit_cycles += 800
+
+    def sweep(self, first, count, kind, parameter=0):
+        self.ops.append(op_word(OP_SWEEP, first, count, kind, parameter))
+
     def end(self, flags=0):
         self.ops.append(op_word(OP_END, flags))
         self.limit_cycles += 2000
@@ -249,6 +282,11 @@ class Case:
             if seed.status == "unmarked":
                 self.stats["unmarked"] += 1
             self.stats["steps"] += seed.steps
+        for seed in result.seeds:
+            if seed.status == "ended" and seed.steps < self.committed.step_limit and all(
+                    not model.candidate_usable(decoded, self.window, self.committed, seed.dx + step_x,
+                                               seed.dy + step_y) for step_x, step_y in model.NEIGHBORS):
+                self.stats["all_masked"] += 1
         if not result.has_vector:
             self.stats["no_vector"] += 1
         self.stats["size16"] += int(block.size16)
@@ -861,6 +899,195 @@ def run_tile_edges(pixels):
     return case
 
 
+def seed_inside(case, bx, by, n, row, column, margin=2):
+    # a vector whose reference block lies inside superblock (row, column) with room for one step each way
+    config = case.committed
+    rng = case.rng
+    right = min(64 * column + 63, 8 * config.width8 - 1)
+    side = margin if right - 64 * column + 1 >= n + 2 * margin else 0
+    for _ in range(400):
+        x0 = rng.randrange(64 * column + side, right - n - side + 2)
+        y0 = rng.randrange(64 * row + margin, 64 * row + 64 - n - margin + 1)
+        if usable(case, bx, by, n, x0 - bx, y0 - by):
+            return x0 - bx, y0 - by
+    raise ValueError(f"no vector inside superblock {row},{column} for block at {bx},{by}")
+
+
+def superblock_block(case, row, column, size16, seeds, tag, seed_row=None, seed_column=None, **options):
+    # a block in superblock (row, column) with seeds near a match in (seed_row, seed_column), one row up by default
+    n = 16 if size16 else 8
+    rng = case.rng
+    config = case.committed
+    right = min(64, 8 * config.width8 - 64 * column)
+    bx = 64 * column + n * rng.randrange(max(1, right // n))
+    by = 64 * row + n * rng.randrange(64 // n)
+    vector = seed_inside(case, bx, by, n, row - 1 if seed_row is None else seed_row,
+                         column if seed_column is None else seed_column)
+    kinds = []
+    for offset in seeds:
+        kinds.append((vector[0] + offset[0], vector[1] + offset[1]) if isinstance(offset, tuple) else offset)
+    return make_block(case, bx, by, size16, kinds, tag, vector=vector, **options)
+
+
+def superblock_index(case, row, column):
+    return (row * case.committed.width + column) % 256
+
+
+def run_pointer(pixels):
+    case = Case("pointer", pixels, 1111, "readiness at the rec_ptr boundary, the seed link contract, a full block "
+                "table and seeds that only the tile check drops")
+    # five superblocks across, so that the superblock right above a block is the latest one that it may use
+    preamble(case, tile_size=440 << 16 | 33)
+    groups = iter(range(256))
+
+    # superblock (52, 0) is number 260, so its seeds above end in 255 and rec_ptr wraps from 255 to 0
+    block, source = superblock_block(case, 52, 0, False, [(1, -1)], 1)
+    contract = (superblock_index(case, 52, 0) - 4) % 256
+    late = superblock_index(case, 51, 0)
+    case.add_block(block, source, contract)
+    case.wait_idle()
+
+    # rec_ptr held one superblock short for x cycles from the group start
+    holds = list(range(0, 40)) + [90, 400]
+    first = None
+    for hold in holds:
+        index = next(groups)
+        first = index if first is None else first
+        case.group(index, hold)
+        if hold:
+            case.inject(INJECT_POINTER, 0, hold, late)
+        case.add_block(block, source, contract)
+        case.group_end(index, NO_REFERENCE if index == first else first)
+    case.sweep(first, len(holds), SWEEP_RAMP)
+
+    # the seed link contract: rec_ptr stays where the newest block allows, blocks of six superblocks in flight
+    pointer = 100
+    index = next(groups)
+    case.group(index)
+    for offset, size16 in zip(range(-1, 5), (True, False, False, True, False, False)):
+        row, column = divmod(pointer + offset, case.committed.width)
+        if column == 4:
+            size16 = False
+        block_c, source_c = superblock_block(case, row, column, size16, [(1, 0), (0, -1), "near"], offset + 8)
+        case.add_block(block_c, source_c, pointer)
+    case.group_end(index, flags=GROUP_NO_STALL)
+
+    # a full table: the first block waits on rec_ptr, so no block leaves and the fifth header waits
+    index = next(groups)
+    case.group(index)
+    case.inject(INJECT_POINTER, 0, 400, late)
+    case.inject(INJECT_TABLE_FULL, 0, 4, 400)
+    for tag in range(6):
+        block_t, source_t = superblock_block(case, 52, 0, False, [(1, -1), (-1, 1)], 20 + tag)
+        case.add_block(block_t, source_t, contract)
+    case.group_end(index, flags=GROUP_STALL)
+
+    # a seed just below the tile bottom is dropped at intake and never waits for rec_ptr, unlike a legal one
+    case.configure(64, 8, 84 << 16 | 64)
+    for size16 in (False, True, False):
+        n = 16 if size16 else 8
+        bx = 320 + n * case.rng.randrange(64 // n)
+        by = 640 + n * case.rng.randrange((672 - 640) // n)
+        pointer = (superblock_index(case, 10, 5) - 4) % 256
+        x0 = case.rng.randrange(2, 64 - n - 2)
+        blocks = []
+        for bottom in (671 - case.rng.randrange(8), 672 + case.rng.randrange(16)):
+            dx = x0 - bx
+            dy = bottom - n + 1 - by
+            blocks.append(make_block(case, bx, by, size16, [(dx, dy)], 40 + len(blocks), vector=(dx, dy), noise=2))
+
+        # the legal seed's result puts the next group on the slot grid
+        case.add_block(*blocks[0], pointer)
+        case.wait_idle()
+        for legal_seed, (block_b, source_b) in zip((True, False), blocks):
+            index = next(groups)
+            case.group(index)
+            case.inject(INJECT_POINTER, 0, 300, superblock_index(case, 10, 0))
+            case.add_block(block_b, source_b, pointer)
+            if legal_seed:
+                case.group_end(index, flags=GROUP_STALL)
+            else:
+                case.group_end(index, flags=GROUP_NO_STALL | GROUP_BOUND, bound=150)
+    case.check_counters(EXPECT_STALLS)
+    case.end()
+    return case
+
+
+def word_inside(case, x0, y0, n):
+    # a window word of a reference block that is not the top-left word of its area, so that writing it marks nothing
+    rng = case.rng
+    while True:
+        address = model.word_address(x0 + rng.randrange(n), y0 + rng.randrange(n))
+        if not model.is_area_start(address):
+            return address
+
+
+def run_stall_lengths(pixels):
+    case = Case("stall_lengths", pixels, 1212, "stalls of each cause at lengths 1, 2 and many, alone and two "
+                "together")
+    preamble(case)
+    groups = iter(range(256))
+    row, column = 9, 5
+    pointer = superblock_index(case, row, column)
+    late = superblock_index(case, row - 1, column)
+
+    # one seed, two all-dropped blocks and a long 16x16 block: the first three results fill the queue while the
+    # last block is refined
+    first_block = superblock_block(case, row, column, False, [(1, -1)], 1)
+    dropped = [make_block(case, first_block[0].bx, first_block[0].by, False, ["illegal", "illegal"], 2 + index)
+               for index in range(2)]
+    long_block = superblock_block(case, row, column, True, [(2, -2), (-2, 1)], 4, noise=4)
+    queue_layout = [first_block] + dropped + [long_block]
+    long_word = word_inside(case, long_block[0].bx + long_block[0].seeds[0][0] + 4,
+                            long_block[0].by + long_block[0].seeds[0][1] + 4, 8)
+
+    # three seeds of one block keep the window reading in most cycles
+    busy_block = superblock_block(case, row, column, False, [(1, -1), (-1, 1), (2, 0)], 5)
+    busy_word = word_inside(case, busy_block[0].bx + busy_block[0].seeds[0][0],
+                            busy_block[0].by + busy_block[0].seeds[0][1], 8)
+
+    def send_group(layout, injections=(), x=0, reference=NO_REFERENCE, flags=0):
+        index = next(groups)
+        case.group(index, x)
+        for injection in injections:
+            case.inject(*injection)
+        for block, source in layout:
+            case.add_block(block, source, pointer)
+        case.group_end(index, reference, flags)
+        return index
+
+    case.add_block(*first_block, pointer)
+    case.wait_idle()
+
+    # md_ready low for x cycles from the group start
+    queue_reference = send_group(queue_layout, flags=GROUP_NO_STALL)
+    lows = list(range(130, 170)) + [250, 400]
+    first = queue_reference
+    for low in lows:
+        send_group(queue_layout, [(INJECT_MD_LOW, 0, low)], low, queue_reference)
+    case.sweep(first, len(lows) + 1, SWEEP_RAMP)
+
+    # bursts of writes to one word that the window reads, over sixteen start cycles
+    busy_reference = send_group([busy_block], flags=GROUP_NO_STALL)
+    for length in (1, 2, 16):
+        first = None
+        for offset in range(40, 56):
+            index = send_group([busy_block], [(INJECT_WRITES, offset, length, busy_word)], length, busy_reference)
+            first = index if first is None else first
+        case.sweep(first, 16, SWEEP_BURST, length)
+
+    # two causes together
+    send_group([busy_block], [(INJECT_POINTER, 60, 40, late), (INJECT_WRITES, 70, 12, busy_word)],
+               reference=busy_reference, flags=GROUP_STALL)
+    send_group(queue_layout, [(INJECT_MD_LOW, 0, 160), (INJECT_POINTER, 150, 60, late)],
+               reference=queue_reference, flags=GROUP_STALL)
+    send_group(queue_layout, [(INJECT_MD_LOW, 0, 160), (INJECT_WRITES, 150, 12, long_word)],
+               reference=queue_reference, flags=GROUP_STALL)
+    case.check_counters(EXPECT_STALLS)
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "turnaround": run_turnaround,
@@ -872,6 +1099,8 @@ RUNS = {
     "window_map": run_window_map,
     "ring": run_ring,
     "tile_edges": run_tile_edges,
+    "pointer": run_pointer,
+    "stall_lengths": run_stall_lengths,
 }
 
 
