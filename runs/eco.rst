@@ -85,6 +85,13 @@ with 79.5 ps or more to spare, every scan chain shifted in order, the four-state
 equal to the RTL in 38 s, the step control bench and the picture. ``make signoff`` ran them in 4 minutes 34 seconds
 with the layout already built.
 
-Not checked: the sign-off command was not run on ``6_final.def``, which is R8's signed-off DEF byte for byte. The
-recovery from a detailed route that stops on a pin without access point (DRT-1231) is not scripted, and the stage
+The sign-off command's slack and electrical checks (``--only slack,electrical``) passed on ``6_final.def`` from a
+clean export of commit ed7e84a in 5 minutes 42 seconds on four cores::
+
+    PASS  electrical   13 of 13 items passed, 341 s
+    PASS  slack        36 of 36 items passed, 341 s
+    figures: period_ns=0.709 setup_slack_ns=0.013833 hold_slack_ns=0.009403
+
+Not checked: the rest of the sign-off command was not run on ``6_final.def``, which is R8's signed-off DEF byte for
+byte. The recovery from a detailed route that stops on a pin without access point (DRT-1231) is not scripted, and the stage
 stops with an error if that happens.
