@@ -1,4 +1,5 @@
 import os
+import sys
 
 import pya
 
@@ -42,8 +43,10 @@ missing = [cell.name for cell in layout.each_cell()
            if cell.cell_index() != top.cell_index() and cell.name not in filled
            and not cell.name.startswith(("fakeram_256x128", "fakeregfile_64x64", "VIA", "via"))
            and cell.parent_cells() > 0 and not cell.is_proxy()]
+# The layout tool exits 0 on SystemExit with a message, so the failure is printed and the exit code given.
 if missing:
-    raise SystemExit("gds: no layout for " + ", ".join(sorted(missing)[:20]))
+    print("gds: no layout for " + ", ".join(sorted(missing)[:20]))
+    sys.exit(1)
 
 layout.write(build + "/6_final.gds")
 print("gds: %d cell layouts merged into %s" % (len(filled), build + "/6_final.gds"))
