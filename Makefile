@@ -155,6 +155,11 @@ picture: $(BUILD)/6_final.odb
 unit:
 	bash tests/unit/run_step_control.sh
 
+# every testbench run with the RTL assertions on, from random start states
+.PHONY: bench-assert
+bench-assert:
+	BUILD_DIR=$(BUILD_DIR)/bench_assert sh tests/run_bench.sh
+
 # testbench, coverage and mutants of the RTL
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
@@ -170,7 +175,7 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function unit gds check-floorplan check-route signoff-early equivalence xcheck
+CI_STEPS := function unit bench-assert gds check-floorplan check-route signoff-early equivalence xcheck
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
@@ -180,9 +185,68 @@ signoff-run: $(BUILD)/6_final.gds
 	signoff run signoff/$(TOP).toml -j 8
 
 # the whole sign-off of the final layout, with every check of the project's own
-SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xcheck equivalence unit picture signoff-run
+SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xcheck equivalence unit bench-assert \
+	picture signoff-run
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+# hand-off views
+.PHONY: handoff handoff-views check-views
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+# hand-off views from the final database, each corner's timing model in a session of its own
+handoff-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	$(LAYOUT_RUN) -log $(BUILD)/handoff_views.log flow/handoff_views.tcl > /dev/null \
+		|| { tail -5 $(BUILD)/handoff_views.log; exit 1; }
+	@for mode in func shift; do \
+		echo "handoff: constraints of mode $$mode"; \
+		HANDOFF_MODE=$$mode $(LAYOUT_RUN) -log $(BUILD)/handoff_sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null \
+			|| { tail -5 $(BUILD)/handoff_sdc_$$mode.log; exit 1; }; \
+	done
+	@for corner in slow fast; do \
+		echo "handoff: timing model at the $$corner corner"; \
+		HANDOFF_CORNER=$$corner $(LAYOUT_RUN) -log $(BUILD)/handoff_liberty_$$corner.log flow/handoff_liberty.tcl \
+			> /dev/null || { tail -5 $(BUILD)/handoff_liberty_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_DIR)
+
+# The views are held to the final layout: pins and outline of the LEF and GDS, the models' port timing against the
+# block's at each corner, and the standalone constraints against the project's in each mode.
+define check_views
+	@rm -f $(BUILD)/handoff_check_*.txt $(BUILD)/handoff_sdc_*.txt
+	@status=0; \
+	python3 flow/check_views_layout.py > $(BUILD)/check_views_layout.log 2>&1 \
+		|| { status=1; tail -3 $(BUILD)/check_views_layout.log; }; \
+	grep -E "^[a-z-]+ +(pass|FAIL)|check:" $(BUILD)/check_views_layout.log; \
+	for corner in slow fast; do \
+		CHECK_SIDE=block CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/check_views_timing.tcl \
+			> $(BUILD)/check_views_block_$$corner.log 2>&1 || status=1; \
+		CHECK_SIDE=model CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/check_views_timing.tcl \
+			> $(BUILD)/check_views_model_$$corner.log 2>&1 || status=1; \
+		grep -hE "^  |^liberty-|rror" $(BUILD)/check_views_block_$$corner.log $(BUILD)/check_views_model_$$corner.log; \
+		grep -qE "^liberty-[A-Z]+ +pass" $(BUILD)/check_views_model_$$corner.log || status=1; \
+	done; \
+	for mode in func shift; do \
+		CHECK_SIDE=project CHECK_MODE=$$mode $(LAYOUT_RUN) flow/check_views_sdc.tcl \
+			> $(BUILD)/check_views_project_$$mode.log 2>&1 || status=1; \
+		CHECK_SIDE=standalone CHECK_MODE=$$mode $(LAYOUT_RUN) flow/check_views_sdc.tcl \
+			> $(BUILD)/check_views_sdc_$$mode.log 2>&1 || status=1; \
+		grep -hE "^  |^sdc-[a-z]+ |rror" $(BUILD)/check_views_project_$$mode.log $(BUILD)/check_views_sdc_$$mode.log; \
+		grep -qE "^sdc-$$mode +pass" $(BUILD)/check_views_sdc_$$mode.log || status=1; \
+		if sed -n '/^sdc-read: begin/,/^sdc-read: end/p' $(BUILD)/check_views_sdc_$$mode.log | grep -E "WARNING|ERROR"; then \
+			echo "sdc-$$mode FAIL  messages while the standalone constraints were read"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+endef
+
+check-views:
+	$(check_views)
+
+handoff: handoff-views
+	$(check_views)
 
 clean:
 	rm -rf $(BUILD_DIR)
