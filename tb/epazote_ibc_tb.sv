@@ -28,6 +28,7 @@ module epazote_ibc_tb;
   localparam int OP_INJECT = 16;
   localparam int OP_GROUP_END = 17;
   localparam int OP_SWEEP = 18;
+  localparam int OP_COMMIT_PASSING = 19;
 
   localparam int INJECT_POINTER = 1;
   localparam int INJECT_WRITES = 2;
@@ -241,6 +242,7 @@ module epazote_ibc_tb;
   longint last_result = -1;
   longint result_gaps [2] = '{0, 0};
   int result_count [2] = '{0, 0};
+  bit later_set_seen = 1'b0;
   longint group_start = 0;
   int group_first_block = 0;
   int group_x [MAX_GROUPS];
@@ -300,7 +302,7 @@ module epazote_ibc_tb;
     string text;
     logic [127:0] value;
     text = "";
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < (case_words[block_base(index) + 3][75] ? 3 : 4); s++) begin
       value = case_words[block_base(index) + 20 + s];
       if (value[59:56] != 0)
         text = {text, $sformatf("\n    seed %0d: status %0d steps %0d end dx %0d dy %0d cost %0d", s, value[59:56],
@@ -386,10 +388,27 @@ module epazote_ibc_tb;
       fail($sformatf("result %s offered with no block outstanding (next %0d, started %0d)", result_text(md_data),
                      md_next, blocks_started));
     expect_word = case_words[block_base(md_next) + 3];
+    // a header taken while a commit passes may take the set before it or after it, never a mix, in block order
+    if (expect_word[75]) begin
+      logic [127:0] later;
+      later = case_words[block_base(md_next) + 23];
+      if (md_data === later[63:0] && md_data !== expect_word[63:0]) begin
+        later_set_seen = 1'b1;
+        expect_word = later;
+      end else if (md_data === expect_word[63:0] && later_set_seen) begin
+        fail($sformatf("block %0d took the old set after an earlier block took the newly committed one",
+                       md_next));
+      end
+    end else begin
+      later_set_seen = 1'b0;
+    end
     if (md_data !== expect_word[63:0]) begin
       string message;
       message = $sformatf("block %0d result mismatch\n  expected %s\n  actual   %s%s", md_next,
                           result_text(expect_word[63:0]), result_text(md_data), seed_text(md_next));
+      if (expect_word[75])
+        message = {message, $sformatf("\n  or with the set after the commit %s",
+                                      result_text(case_words[block_base(md_next) + 23][63:0]))};
       mismatches++;
       if (keep_going)
         $display("cycle %0d: %s", cycle, message);
@@ -1439,6 +1458,13 @@ module epazote_ibc_tb;
         end
         OP_STAGE: stage_op(op);
         OP_COMMIT: commit_op(op);
+        OP_COMMIT_PASSING: begin
+          // the commit goes out on the ring while the next blocks are sent
+          shadow_lambda = staged_lambda;
+          shadow_step_limit = staged_step_limit;
+          shadow_tile_size = staged_tile_size;
+          void'(ring_queue(frame_header(1, REG_CONTROL, 0), 32'd1));
+        end
         OP_WINDOW: begin
           for (int area = 0; area < 16; area++)
             if (op[8 + area])

@@ -35,6 +35,7 @@ OP_GROUP = 15
 OP_INJECT = 16
 OP_GROUP_END = 17
 OP_SWEEP = 18
+OP_COMMIT_PASSING = 19
 
 INJECT_POINTER = 1
 INJECT_WRITES = 2
@@ -172,6 +173,11 @@ class Case:
         self.ops.append(op_word(OP_COMMIT, int(clear), wait_ring_cycles))
         self.limit_cycles += 20 * wait_ring_cycles + 100
 
+    def commit_passing(self):
+        self.committed = self.staged
+        self.ops.append(op_word(OP_COMMIT_PASSING))
+        self.limit_cycles += 100
+
     def configure(self, lambda_, step_limit, tile_size=0x02000040, clear=False):
         self.stage(lambda_, step_limit, tile_size)
         self.commit(clear)
@@ -248,9 +254,10 @@ class Case:
         self.limit_cycles += 2000
 
     # blocks
-    def add_block(self, block, source, pointer):
+    def add_block(self, block, source, pointer, config=None, later=None):
         if self.committed is None:
             raise ValueError("block sent without a committed set")
+        config = config or self.committed
         header = model.encode_header(block.bx, block.by, block.size16, block.seed_count, block.tag,
                                      block.pdx, block.pdy)
         if hasattr(block, "raw_header"):
@@ -259,8 +266,8 @@ class Case:
                  model.encode_seed_pair(block.seeds[2], block.seeds[3])]
         decoded = model.Block.decode(header, seeds[0], seeds[1])
         decoded_source = model.source_pixels(model.source_transfers(source), decoded.size16)
-        result = model.block_result(decoded, decoded_source, self.window, self.committed)
-        flags = int(result.went_on) | int(result.has_vector) << 1 | int(block.size16) << 2
+        result = model.block_result(decoded, decoded_source, self.window, config)
+        flags = int(result.went_on) | int(result.has_vector) << 1 | int(block.size16) << 2 | int(later is not None) << 3
         quadrants = 4 if decoded.size16 else 1
         ended = [seed for seed in result.seeds if seed.status == "ended"]
         units_one_pass = sum(quadrants * (1 + seed.issued_steps) for seed in ended)
@@ -272,6 +279,8 @@ class Case:
             "source": model.source_transfers(source),
             "detail": [],
         }
+        if later is not None:
+            record["later"] = self.later_word(decoded, decoded_source, pointer, config, later, result)
         for seed in result.seeds:
             code = STATUS_CODES[seed.status]
             record["detail"].append((seed.dx & 0xFFFF) | (seed.dy & 0xFFFF) << 16
@@ -297,6 +306,24 @@ class Case:
         self.limit_cycles += 200 + 24 * units * (4 if block.size16 else 1)
         return result
 
+    def later_word(self, block, source, pointer, config, later, result):
+        # the results under either set, and under a mix of the two, must all differ for the test to tell them apart
+        if block.seed_count > 3:
+            raise ValueError("a block sent while a commit passes keeps its fourth seed word for the later result")
+        mixes = [model.Config(config.lambda_, config.step_limit, later.tile_size & 0x03FF0000 | config.tile_size & 0x7F),
+                 model.Config(later.lambda_, later.step_limit, config.tile_size & 0x03FF0000 | later.tile_size & 0x7F)]
+        other = model.block_result(block, source, self.window, later)
+        words = {result.md_data, other.md_data} | {model.block_result(block, source, self.window, mix).md_data
+                                                    for mix in mixes}
+        if len(words) != 4:
+            raise ValueError(f"block at {block.bx},{block.by} does not tell the sets apart")
+        quadrants = 4 if block.size16 else 1
+        ended = [seed for seed in other.seeds if seed.status == "ended"]
+        one_pass = sum(quadrants * (1 + seed.issued_steps) for seed in ended)
+        two_passes = sum(quadrants * (1 + 2 * seed.issued_steps) for seed in ended)
+        flags = int(other.went_on) | int(other.has_vector) << 1 | int(block.size16) << 2 | 1 << 3
+        return other.md_data | pointer << 64 | flags << 72 | one_pass << 80 | two_passes << 96
+
     def write(self):
         words = [0] * BLOCK_BASE
         words[0] = len(self.blocks) | len(self.ops) << 32 | (self.limit_cycles * 3 + 20000) << 64
@@ -304,6 +331,8 @@ class Case:
             block_words = [record["header"], record["seeds"][0], record["seeds"][1], record["expect"]]
             source = record["source"] + [0] * (16 - len(record["source"]))
             detail = record["detail"] + [0] * (4 - len(record["detail"]))
+            if "later" in record:
+                detail[3] = record["later"]
             words.extend(block_words + source + detail)
         words.extend(self.ops)
         lines = [f"// made by tests/gen_cases.py: {self.description}"]
@@ -793,6 +822,44 @@ def run_window_map(pixels):
     return case
 
 
+def commit_sets(case, rounds=16):
+    # Blocks in superblock row 7 have one seed that only the taller tile holds and one legal under both, with a
+    # distant predicted vector, so that the two sets and either mix of them give four different results.
+    sets = [model.Config(40, 0, 61 << 16 | 64), model.Config(200, 0, 63 << 16 | 64)]
+    rng = case.rng
+    case.stage(sets[0].lambda_, 0, sets[0].tile_size)
+    case.commit()
+
+    def stream_block(tag, later=None):
+        while True:
+            bx = 64 * (5 + rng.randrange(3)) + 8 * rng.randrange(8)
+            by = 448 + 8 * rng.randrange(5)
+            taller = (8 * rng.randrange(6), 488 - 7 + rng.randrange(16))
+            shorter = (8 * rng.randrange(6) + rng.randrange(8), 440 + rng.randrange(40))
+            seeds = [(taller[0] - bx, taller[1] - by), (shorter[0] - bx, shorter[1] - by)]
+            block, source = make_block(case, bx, by, False, seeds, tag, vector=seeds[rng.randrange(2)], noise=8,
+                                       predicted=(-bx, -by))
+            try:
+                case.add_block(block, source, superblock_index(case, 7, 7), config=before, later=later)
+                return
+            except ValueError:
+                continue
+
+    for index in range(rounds):
+        before = sets[index % 2]
+        after = sets[(index + 1) % 2]
+        case.stage(after.lambda_, 0, after.tile_size)
+        for tag in range(4):
+            stream_block(tag)
+        case.commit_passing()
+        for tag in range(20):
+            stream_block(4 + tag, later=after)
+        before = after
+        for tag in range(4):
+            stream_block(24 + tag)
+    case.wait_idle()
+
+
 def run_ring(pixels):
     case = Case("ring", pixels, 909, "ring frames, register map, staged writes in traffic, clear with commit")
     preamble(case, seed_gap_pct=10, source_gap_pct=10)
@@ -813,6 +880,11 @@ def run_ring(pixels):
     case.commit()
     case.knobs(seed_gap_pct=10, source_gap_pct=10, ring_gap=3)
     position = traffic(case, 10, position)
+    case.wait_idle()
+
+    # commits of a new tile height and LAMBDA while headers stream, so that some header meets the set in passing
+    case.knobs()
+    commit_sets(case)
     case.wait_idle()
     case.stage(tile_size=0x02000040, step_limit=8)
     case.commit(clear=True)
