@@ -155,11 +155,6 @@ picture: $(BUILD)/6_final.odb
 unit:
 	bash tests/unit/run_step_control.sh
 
-# every testbench run with the RTL assertions on, from random start states
-.PHONY: bench-assert
-bench-assert:
-	BUILD_DIR=$(BUILD_DIR)/bench_assert sh tests/run_bench.sh
-
 # testbench, coverage and mutants of the RTL
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
