@@ -1,5 +1,32 @@
-# supply nets hidden, so that cells and signal wires show
+# supply nets and fill hidden in every view
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.5 $::env(PICTURE_PNG)
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# floorplan: macros filled, cells and pins, no wires
+if {$view eq "floorplan"} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {[[$instance getMaster] isBlock]} {
+            gui::highlight_inst [$instance getName] 3
+        }
+    }
+}
+
+# congestion: demand estimated from the placement, under the route stage's gcells over capacity
+if {$view eq "congestion"} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    gui::set_heatmap RUDY ShowLegend 1
+    gui::select_marker_category "over capacity"
+}
+
+# Standard cells are smaller than a pixel at the final size and the viewer skips them, so the layout is drawn
+# finer and then scaled down. The heat map is drawn at the final size, where its legend stays legible.
+set full [file rootname $::env(PICTURE_PNG)]_full.png
+save_image -resolution [expr {$view eq "congestion" ? 0.47 : 0.15}] $full
+exec convert $full -resize {640x>} +dither -colors 256 -strip $::env(PICTURE_PNG)
+file delete $full
