@@ -131,7 +131,7 @@ foreach log {route.log eco.log} {
 verdict sdc-matches [expr {$unmatched == 0}] "$unmatched constraints that match nothing"
 
 # slack at both corners on the extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max > $reports/check_slack.rpt
 report_worst_slack -min >> $reports/check_slack.rpt
 set handle [open $reports/check_slack.rpt]

@@ -55,7 +55,7 @@ proc report_scenes {label} {
 
 # timing on the extracted wires
 set summary [open $reports/eco_summary.rpt w]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
 set before [report_scenes before]
 
 # repair only below the margins
@@ -189,7 +189,7 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 
 # timing of the repaired layout
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
 report_scenes after
 set line "eco: $resized cells resized, $added added, $removed removed, $rerouted nets routed again,\
     [expr {[clock seconds] - $start}] s"

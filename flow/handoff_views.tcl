@@ -15,9 +15,9 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $handoff/$top.v
 
 # parasitics
-# The timing extraction is used because it keeps the via resistance, which the plain one leaves out of the SPEF.
-# Its couplings are grounded at their full value.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The layout tool's extraction options (EXTRACT_OPTIONS) keep the via resistance, which its plain extraction leaves
+# out of the SPEF, and ground the couplings at their full value.
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
 # The kit has one set of extraction rules, so the slow and the fast SPEF are the same extraction.
 write_spef $handoff/${top}_SS.spef
 write_spef $handoff/${top}_FF.spef

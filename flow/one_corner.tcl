@@ -19,6 +19,6 @@ read_db $::env(BUILD_DIR)/6_final.odb
 set ::env(SDC_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports

@@ -38,7 +38,7 @@ write_db $build/5_route.odb
 write_def $build/5_route.def
 
 # reports
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -corner fast > $reports/route_hold.rpt
 report_worst_slack -max > $reports/route_summary.rpt
