@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # gcells of the route stage's report inside the box
-# Each entry names its nets, the adjusted capacity and the usage of one gcell edge.
+# Each entry names its nets, the adjusted capacity and the usage of one gcell.
 set stream [open $report_file]
 set text [read $stream]
 close $stream
@@ -46,7 +46,7 @@ if {$edges == 0} {
     error "congestion: no entry of $report_file lies in the box $::env(CONGESTION_BOX)"
 }
 set tracks [expr {round($capacity / (1.0 - $adjustment))}]
-puts [format "box %s: %d gcell edges over, adjusted capacity %d, usage %d, about %d tracks before adjustment, %d free" \
+puts [format "box %s: %d gcells over, adjusted capacity %d, usage %d, about %d tracks before adjustment, %d free" \
     $::env(CONGESTION_BOX) $edges $capacity $usage $tracks [expr {$tracks - $usage}]]
 
 # register or macro group of an instance, from the names of the flat netlist
