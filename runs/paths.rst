@@ -72,7 +72,7 @@ Each cell row includes the wire to the cell's input, 13.4 ps in all. The capture
 before the reference register. About 29 ps of that is the 5% derate on either side of a 290 ps
 tree, which pessimism removal does not give back because the input delay hangs on another register's clock pin.
 
-The hold cells sit on the shared ``D`` net behind the mux, so they serve the data bits and lengthen the enable. At FF
+The hold cells sit on the common ``D`` net behind the mux, so they serve the data bits and lengthen the enable. At FF
 the data leg (``src_data[82]`` through ``input376`` and the mux) keeps 25.6 ps of hold slack with the five cells,
 which add 50.4 ps there. They are needed because the port registers are clocked 30.6 ps after the reference
 register at FF while the minimum input delay is 0.
