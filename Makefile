@@ -181,9 +181,52 @@ signoff-run: $(BUILD)/6_final.gds
 
 # the whole sign-off of the final layout, with every check of the project's own
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xcheck equivalence unit bench-assert \
-	picture signoff-run
+	picture signoff-run paths
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+# per-class path table, pictures for runs/ and the congestion hotspot
+# FINAL_DEF is the database of the ECO stage, SIGNOFF_OUT the folder of the last `signoff run` (parasitics/SS.spef
+# and FF.spef), CONGESTION_RPT the route stage's report of gcells over the adjusted capacity.
+FINAL_DEF ?= $(BUILD_DIR)/6_final.def
+SIGNOFF_OUT ?= $(abspath build/signoff/$(TOP))
+CONGESTION_RPT ?= $(BUILD_DIR)/reports/congestion_repair.rpt
+HOTSPOT_BOX ?= 105 86 125 100
+
+.PHONY: paths pictures hotspot
+
+# worst path of each class, setup at SS and hold at FF, each corner in a session of its own
+paths:
+	@mkdir -p $(BUILD_DIR)/reports
+	@status=0; \
+	for corner in slow:SS fast:FF; do \
+		name=$${corner%:*}; \
+		rm -f $(BUILD_DIR)/reports/paths_$$name.rpt; \
+		PATHS_CORNER=$$name PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef \
+			$(LAYOUT_RUN) flow/path_table.tcl > $(BUILD_DIR)/paths_$$name.log 2>&1 || status=1; \
+		if [ -f $(BUILD_DIR)/reports/paths_$$name.rpt ]; then cat $(BUILD_DIR)/reports/paths_$$name.rpt; fi; \
+		grep -E "^macros|^paths|rror" $(BUILD_DIR)/paths_$$name.log; \
+		grep -qE "^paths $$name: 0 failures" $(BUILD_DIR)/paths_$$name.log || status=1; \
+	done; \
+	exit $$status
+
+# floorplan, routed and congestion pictures, copied into runs/ by hand when a run is recorded
+pictures:
+	@for view in floorplan routed congestion; do \
+		PICTURE_VIEW=$$view PICTURE_DEF=$(FINAL_DEF) PICTURE_MARKERS=$(CONGESTION_RPT) \
+			PICTURE_PNG=$(BUILD_DIR)/picture_$$view.png QT_QPA_PLATFORM=offscreen \
+			openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture_$$view.log 2>&1 \
+			|| { tail -5 $(BUILD_DIR)/picture_$$view.log; exit 1; }; \
+		test -s $(BUILD_DIR)/picture_$$view.png || exit 1; \
+		echo "$(BUILD_DIR)/picture_$$view.png"; \
+	done
+
+# nets, units and layers inside the congestion box
+hotspot:
+	CONGESTION_REPORT=$(CONGESTION_RPT) CONGESTION_DEF=$(FINAL_DEF) CONGESTION_BOX="$(HOTSPOT_BOX)" \
+		$(LAYOUT_RUN) flow/congestion_nets.tcl > $(BUILD_DIR)/hotspot.log 2>&1 \
+		|| { grep -E "rror" $(BUILD_DIR)/hotspot.log; exit 1; }
+	@grep -E "^box|nets|um of" $(BUILD_DIR)/hotspot.log | head -20
 
 # hand-off views
 .PHONY: handoff handoff-views check-views
