@@ -187,7 +187,8 @@ Review of the specification
        deadlock the unit.
      - serious
      - The seed link contract sends a block only when ``rec_ptr`` is within four superblocks of it.
-     - integration notes. No test, since the deadlock needs a sender that breaks the contract.
+     - testbench run ``pointer``: six superblocks of blocks in flight at the lowest ``rec_ptr`` that the contract
+       allows run with no stall (R10). Breaking the contract is not tested as a deadlock, since no bound is promised.
    * - SR-7
      - A core reset loses the results of blocks already sent.
      - minor

@@ -20,6 +20,12 @@ R6   sign-off timing,    bfcea25    +13.8   0       +9.4     0         0    11,9
      layout
 R7   sign-off mutants    236de0c    -       -       -        -         -    -         -       ``mutants.rst``
 R8   whole sign-off      446844a    +13.8   0       +9.4     0         0    11,966    71,698  ``signoff.rst``
+R9   ECO stage on R8's   4157ee5    +13.8   0       +9.4     -         0    11,966    -       ``eco.rst``
+     layout
+R10  sign-off mutants,   fb370c1    -       -       -        -         -    -         -       ``mutants.rst``
+     directed tests
+R11  path table,         fb65386    +13.5   0       +9.5     -         -    -         -       ``paths.rst``
+     pictures
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option from run R8, and later runs are held to
