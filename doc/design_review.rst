@@ -69,8 +69,10 @@ Review of the plan
    * - DR-9
      - Rows beside a macro under 14 um get no taps, and the logic density was understated.
      - serious
-     - Pin channels of at least 18 um, and the floorplan check fails on a short row.
-     - floorplan check (rows and taps), runs R2 and R6
+     - Pin channels of 18.2 um. Channels of 18 um left rows of 13.93 um after the site grid, which lost their taps
+       and were removed, so the channels held no logic until run R12. The floorplan check fails on a short row and
+       on a channel without rows.
+     - floorplan check (rows, channel rows), runs R2, R6, R11 and R12
    * - DR-10
      - Five to seven lanes take two passes like four, and the cell estimate for a lane was low.
      - serious

@@ -340,11 +340,12 @@ The floorplan script takes these numbers and prints the starting utilization of 
 the core that the derivation would give. The floorplan check requires a die and core equal to the frozen ones, and
 a starting utilization of 62 to 64% on the frozen core (63.06% in R8).
 
-The window fills the west 205.76 um of the core in two rows of eight banks, flush with the north and south core
+The window fills the west 206.56 um of the core in two rows of eight banks, flush with the north and south core
 edges. The north row holds the even-word banks 0 to 7 and the south row the odd-word banks 8 to 15, so each read
-takes three words from each row. In each row the banks form four pairs whose pins face one channel of 18 um, which
-holds the pair's address, write and row-select logic. Rows start 2 um from a macro and a row piece under 14 um gets
-no tap, so the channel keeps 14 um of rows. Back-to-back pairs abut. The 14 um band between the bank rows carries
+takes three words from each row. In each row the banks form four pairs whose pins face one channel of 18.2 um,
+which holds the pair's address, write and row-select logic. Rows start 2 um from a macro and a row piece under
+14 um gets no tap. The channel leaves 14.2 um between its halos, which the site grid of 0.054 um cuts to 262 sites
+(14.15 um), so every channel keeps its rows. Back-to-back pairs abut. The 14 um band between the bank rows carries
 the reconstruction write bus from the west pins, which enter on M6 at its height. Each macro is moved inward by
 less than one M4 pitch so that its pins lie on the M4 tracks.
 

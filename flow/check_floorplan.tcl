@@ -67,6 +67,7 @@ set placement_ok 1
 set orientation_ok 1
 set channel_ok 1
 set channels {}
+set channel_spans {}
 for {set row 0} {$row < 2} {incr row} {
     for {set pair 0} {$pair < 4} {incr pair} {
         set facing {}
@@ -97,6 +98,9 @@ for {set row 0} {$row < 2} {incr row} {
             lappend facing $box
         }
         if {[llength $facing] == 2} {
+            lassign $facing west east
+            lappend channel_spans [list [$west xMax] [$east xMin] [expr {min([$west yMin], [$east yMin])}] \
+                [expr {max([$west yMax], [$east yMax])}]]
             set gap [microns [expr {[[lindex $facing 1] xMin] - [[lindex $facing 0] xMax]}]]
             lappend channels [format %.2f $gap]
             if {$gap < 18.0} {
@@ -167,6 +171,24 @@ foreach row [$block getRows] {
     }
 }
 verdict rows [expr {$short == 0 && $untapped == 0}] "$short rows under 14 um, $untapped rows without a tap, of [llength [$block getRows]]"
+
+# Each pair's address, write and row-select logic sits in its channel, so every channel must keep rows.
+set empty 0
+foreach span $channel_spans {
+    lassign $span lx ux ly uy
+    set found 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $lx && [$box xMax] <= $ux && [$box yMin] >= $ly && [$box yMax] <= $uy} {
+            incr found
+        }
+    }
+    if {$found == 0} {
+        incr empty
+    }
+}
+verdict channel-rows [expr {$empty == 0 && [llength $channel_spans] == 8}] \
+    "$empty of [llength $channel_spans] channels without rows"
 
 # keep-outs
 set intruders 0

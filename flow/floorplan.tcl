@@ -74,7 +74,9 @@ proc on_track {inst y orient toward} {
 # as four pairs whose pins face one channel. Back-to-back pairs abut.
 set bank_width 16.72
 set bank_height 84.0
-set channel 18.0
+# A channel of 18.2 um leaves 14.2 um between the halos, which the site grid cuts to 14.15 um of row. At 18.0 um
+# the rows fell under the 14 um that a tap needs, and every channel row was removed.
+set channel 18.2
 set halo 2.0
 set band [expr {$height - 2 * $bank_height}]
 if {$band < 2 * $halo + $row_height} {
