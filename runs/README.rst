@@ -26,6 +26,8 @@ R10  sign-off mutants,   fb370c1    -       -       -        -         -    -   
      directed tests
 R11  path table,         fb65386    +13.5   0       +9.5     -         -    -         -       ``paths.rst``
      pictures
+R12  sign-off timing,    89c6099    +21.4   0       +12.3    0         0    11,999    -       ``channels.rst``
+     channels of 18.2 um
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option from run R8, and later runs are held to
