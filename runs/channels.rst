@@ -32,8 +32,9 @@ router markers                           0                  0
 =======================================  =================  =================
 
 The channel columns are counted over the whole core height, so the R8 figure is the band's share of them. The
-placer now fills the channels about as densely as the logic region, and the worst setup path gained 7.6 ps. Which
-cells moved into the channels was not traced. Repair moved more cells to SLVT,
+placer now fills the channels, and the floorplan picture of the layout shows free patches in the logic region east
+of the window, which R8 had packed. The worst setup path gained 7.6 ps. Which cells moved into the channels was not
+traced beyond the hotspot below. Repair moved more cells to SLVT,
 still well under the specification's 25%.
 
 Global routing after repair left 2,241 gcell edges over the adjusted capacity, every one with free tracks, and the
