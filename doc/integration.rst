@@ -8,12 +8,14 @@ and its clocks, resets and scan ports lie on the south edge. Port functions, han
 given in the interface reference (epazote_ibc interface), and the behavior in the specification (epazote_ibc
 specification).
 
-Figures name the run that measured them. Run R8 is the whole sign-off of the routed layout of commit 446844a.
+Figures name the run that measured them. Run R13 is the whole sign-off of the layout that the flow of commit
+89c6099 built from a clean checkout. The project's skew check, scan shift simulation and view checks were run on
+the same layout.
 
 Outline
 -------
 
-The origin is the lower left corner of the die. The 16 window banks fill the west 205.76 um of the core in two rows,
+The origin is the lower left corner of the die. The 16 window banks fill the west 206.56 um of the core in two rows,
 and the logic fills the rest, with the source buffer at the north edge under the source link pins.
 
 ====================  ==============================================================
@@ -22,9 +24,9 @@ item                  value
 die                   (0, 0) to (298.08, 186.30) um, 55,532 um2, 1.6:1
 core                  (2.16, 2.16) to (295.92, 184.14) um, 53,458 um2
 macros                16 ``fakeram_256x128`` and one ``fakeregfile_64x64``
-placed cells          81,957 standard cells without fill, taps and decaps (R8)
-signal routing        M2 to M7, nothing above M7 (R8)
-supply                rails on M1 and M2, straps on M5 to M9, pins on M9
+placed cells          82,236 standard cells without fill, taps and decaps (R13)
+signal routing        M2 to M7, nothing above M7 (R13)
+supply                rails on M1 and M2, straps on M5 to M9, pins on M9 (M8 and M9 in the LEF view)
 ====================  ==============================================================
 
 The chip must not route over the block on M1 to M7. M8 and M9 hold the block's supply mesh.
@@ -40,66 +42,71 @@ M7, 0.084 x 0.024 um on M4 and 0.070 x 0.032 um on M6. Exact positions are in th
 ===================  ===========================================  =====  ======  ==================  ============
 group                ports                                        edge   layers  span, um            pitch, um
 ===================  ===========================================  =====  ======  ==================  ============
-seed link            ``seed_valid``, ``seed_ready``,              north  M5, M7  x 212.12 to 241.30  0.41 to 0.50
+seed link            ``seed_valid``, ``seed_ready``,              north  M5, M7  x 212.94 to 241.55  0.39 to 0.49
                      ``seed_data[63:0]``
-source link          ``src_valid``, ``src_ready``,                north  M5, M7  x 245.72 to 293.33  0.32 to 0.41
+source link          ``src_valid``, ``src_ready``,                north  M5, M7  x 245.92 to 293.58  0.33 to 0.41
                      ``src_data[127:0]``
 reconstruction link  ``rec_valid``, ``rec_addr[11:0]``,           west   M6      y 63.38 to 122.96   0.38 to 0.45
                      ``rec_data[127:0]``, ``rec_ptr[7:0]``
 mode decision link   ``md_valid``, ``md_ready``,                  east   M4, M6  y 63.61 to 122.70   0.86 to 0.96
                      ``md_data[63:0]``
-ring                 ``ring_in_valid``, ``ring_in_data[31:0]``,   south  M5, M7  x 210.20 to 245.39  0.50 to 0.58
+ring                 ``ring_in_valid``, ``ring_in_data[31:0]``,   south  M5, M7  x 210.97 to 245.84  0.49 to 0.58
                      ``ring_out_valid``, ``ring_out_data[31:0]``
-clocks and resets    ``clk``, ``ring_clk``, ``ring_rst_n``,       south  M5      x 246.88 to 256.96  2.50 to 2.54
+clocks and resets    ``clk``, ``ring_clk``, ``ring_rst_n``,       south  M5      x 247.36 to 257.29  2.45 to 2.50
                      ``rst_n``, ``test_mode``
-scan                 ``scan_en``, ``scan_in[15:0]``,              south  M5, M7  x 258.73 to 293.39  1.04 to 1.13
+scan                 ``scan_en``, ``scan_in[15:0]``,              south  M5, M7  x 259.07 to 293.39  1.04 to 1.11
                      ``scan_out[15:0]``
 ===================  ===========================================  =====  ======  ==================  ============
 
-Spans and pitches are those of pin centers in the R8 layout. Each switching port has a buffer next to its
-pin, and ``clk`` and ``ring_clk`` each drive one clock buffer. ``test_mode`` is static and reaches the two reset
-selects with no port buffer.
+Spans and pitches are those of pin centers in the R13 layout.
+
+Every switching port connects to exactly one cell, a buffer or an inverter, so each pin carries one gate load or
+one driver. Hold repair put a delay buffer in front of the port buffer on some inputs (32 in R13). Most of these
+cells lie within 20 um of their pins, and a few behind the west and south pins lie up to about 140 um away.
+``clk`` and ``ring_clk`` each drive one clock buffer. ``test_mode`` is static and reaches the select and the
+inverter of both reset synchronizers with no buffer.
 
 Supply
 ------
 
 VDD and VSS enter from above on M9. Each net has 14 vertical M9 straps, 1.6 um wide at a 21.6 um pitch, that run
 from y = 2.151 um to 184.149 um, and in the layout these straps are the block's supply pins. VDD straps are centered
-at x = 8.56 + 21.6k um and VSS straps at x = 5.36 + 21.6k um, for k from 0 to 13. Beneath them, nine horizontal M8
-straps per net of the same width and pitch and sparse M7 straps carry the supply down to the M5 and M6 straps and
-the M1 and M2 rails. The chip's grid must connect to all 28 M9 straps, at many points along each, because sign-off
-held each strap at the supply over its whole length.
+at x = 9.36 + 21.6k um and VSS straps at x = 6.16 + 21.6k um, for k from 0 to 13. Beneath them lie nine horizontal
+M8 straps per net of the same width and pitch, centered at y = 9.36 + 21.6k um for VDD and 6.16 + 21.6k um for
+VSS, for k from 0 to 8. Fourteen M7 straps per net carry the supply down to the M5 and M6 straps and the M1 and M2
+rails. The chip's grid must connect to all 28 M9 straps, at many points along each, because sign-off held each
+strap at the supply over its whole length.
 
 The static drop is computed at the typical corner (0.70 V) from the power of the sustained workload.
 
 ==============  ===============  ===============  ====
 figure          VDD              VSS              run
 ==============  ===============  ===============  ====
-static drop     2.04% (14.3 mV)  2.22% (15.5 mV)  R8
+static drop     1.94% (13.6 mV)  2.19% (15.3 mV)  R13
 limit           3%               3%
 ==============  ===============  ===============  ====
 
-Both rails have their worst point at the source buffer, at (269.5, 170.2) um.
+Both rails have their worst point at the source buffer, at (269.8, 170.2) um.
 
 The drop of the chip's grid up to the M9 straps adds to these figures. A chip that holds the whole path from its
-bumps to 3% therefore has 0.96% of VDD and 0.78% of VSS left for the chip grid at this block.
+bumps to 3% therefore has 1.06% of VDD and 0.81% of VSS left for the chip grid at this block.
 
 The SRAM views are abstract, so the specification counts 1.8 mW for each active ``fakeram_256x128`` and 1.0 mW for
 the ``fakeregfile_64x64`` source buffer. Sign-off takes all 17 macros as active and adds these figures to the power
-that each macro's typical Liberty view gives for the workload, 63.9 mW for the 16 banks and 7.8 mW for the source
-buffer. Of the 161.6 mW total at the typical corner, 101.4 mW is macro power, including the 29.8 mW of added
-estimates, and 2.4 mW is leakage (R8). A read uses six banks and a write one, so at most seven banks are active in a
-cycle, and counting all 16 overstates the window's share. The macro figures are estimates.
+that each macro's typical Liberty view gives for the workload, 63.6 mW for the 16 banks and 7.7 mW for the source
+buffer. Of the 162.9 mW total at the typical corner, 101.2 mW is macro power, including the 29.8 mW of added
+estimates, and 2.4 mW is leakage (R13). A read uses six banks and a write one, so at most seven banks are active in
+a cycle, and counting all 16 overstates the window's share. The macro figures are estimates.
 
 Clocks
 ------
 
-===========  ============  ==========  ==========  ============================================
-clock        port          functional  scan shift  mean arrival at the registers, SS and FF (R8)
-===========  ============  ==========  ==========  ============================================
-core         ``clk``       709 ps      10 ns       289 ps, 181 ps
-ring         ``ring_clk``  10 ns       10 ns       76 ps, 46 ps
-===========  ============  ==========  ==========  ============================================
+===========  ============  ==========  ==========  =============================================
+clock        port          functional  scan shift  mean arrival at the registers, SS and FF (R13)
+===========  ============  ==========  ==========  =============================================
+core         ``clk``       709 ps      10 ns       305 ps, 189 ps
+ring         ``ring_clk``  10 ns       10 ns       73 ps, 44 ps
+===========  ============  ==========  ==========  =============================================
 
 The two clocks are asynchronous in both modes, and the chip may take them from unrelated sources. Only the
 configuration and status handshakes cross between them, through two-flop synchronizers inside the block, so the
@@ -108,8 +115,9 @@ hold uncertainty on both clocks, which must cover the jitter of the clocks that 
 
 Port budgets count from the mean clock arrival at the block's registers. The chip's clock tree should therefore take
 ``clk`` as a sink with the insertion delay above when it balances this block against the seed, source,
-reconstruction and mode decision blocks. Inside the block the core clock skew is 48.1 ps at SS and 33.1 ps at FF
-against the specification's 60 ps, and every port register lies within 30.2 ps of the mean arrival (R8).
+reconstruction and mode decision blocks. Inside the block the core clock skew, over the 10,537 clock pins of the
+registers and macros, is 28.1 ps at SS and 22.7 ps at FF against the specification's 60 ps (the skew check on the
+R13 layout), and every port register lies within 12.8 ps of the mean arrival (R13).
 
 Resets
 ------
@@ -159,7 +167,8 @@ Rules for the neighboring blocks
 The block relies on these rules, which are stated in the specification and are not checked inside the block:
 
 * The seed sender sends a block only once ``rec_ptr`` has reached at least the index of the block's superblock
-  minus four. A block further ahead can stall the unit for good, and no test covers this case.
+  minus four. A block further ahead can stall the unit for good. The testbench covers blocks sent at the lowest
+  ``rec_ptr`` that the rule allows, and no test breaks the rule.
 * The reconstruction writes the top-left word of each superblock first, and does not start superblock row N + 1
   while a block of row N is still in the unit.
 * After a core reset, the seed and source senders both restart at the first block whose result had not been taken
@@ -171,12 +180,12 @@ Scan
 
 Scan has 16 chains. Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` and holds the flops of one clock domain.
 
-==========  ============  ====================
-chains      clock         flops per chain (R8)
-==========  ============  ====================
+==========  ============  =====================
+chains      clock         flops per chain (R13)
+==========  ============  =====================
 0 to 14     ``clk``       700 or 701
 15          ``ring_clk``  298
-==========  ============  ====================
+==========  ============  =====================
 
 The synchronizer flops are off the chains. Each scan flop feeds its inverted output to the next, so a chain with an
 odd number of flops returns its data inverted. The order and polarity of each chain follow from the hand-off netlist.
@@ -192,7 +201,8 @@ capture     0            1              set by the tester                       
 
 Sign-off compares the netlists with the RTL while it holds ``scan_en`` and ``test_mode`` at 0, and leaves
 ``scan_out`` out of the comparison. The shift through each chain is checked by the project's scan shift
-simulation on the routed netlist, which gave back all bits in order and with the polarity of each chain (R8).
+simulation on the final netlist, which gave back all bits in order and with the polarity of each chain on the R13
+layout. Chains 0 and 7 (700 flops) and 15 return their data in phase, and the others inverted.
 
 Port timing
 -----------
@@ -221,28 +231,108 @@ side. Sign-off drove the inputs from ``BUFx4_ASAP7_75t_L`` and loaded the output
 table other drivers and loads. ``rst_n`` and ``ring_rst_n`` are bounded only by one period of their clock from
 the pin to the synchronizer, and hold is not timed on them.
 
+Throughput
+----------
+
+The sustained workload is the testbench run ``workload``: 246 blocks, 8x8 and 16x16 mixed, with four seeds each
+(some illegal), a step limit of 8, ``md_ready`` high in 90% of cycles and ring commits in traffic. In run R13 it
+gave these figures on the RTL at a ``clk`` period of 709 ps (1.41 GHz), with four lanes.
+
+======================  ======================
+figure                  R13
+======================  ======================
+blocks per second       2.20 million
+cycles per block        641.1
+cycles per 8x8 block    145.9 (122 blocks)
+cycles per 16x16 block  1,128.4 (124 blocks)
+lane occupancy          94.1%
+stall share             1.10%
+======================  ======================
+
+Blocks and cycles are counted from events at the ports. The span runs from the first header taken on the seed
+link to the last result taken on the mode decision link. Cycles per block is the span over the 246 blocks, and
+blocks per second follows from it at 709 ps a cycle. The per-size figures charge each result the cycles since the
+result before it, so they give the share of the span that each size takes. They are not the latency of a block,
+because several blocks are in the unit at once. Lane occupancy is LANE_BUSY over WORK_CYCLES, read over the ring
+at the end of the run, and both counters leave stall cycles out. The stall share is STALL_CYCLES over the span.
+The figures depend on the workload's mix of sizes, seeds and step counts. The gate-level runs of the synthesized
+and final netlists in R13 gave 640.9 cycles per block and a stall share of 1.07% from each of their four start
+states. The difference from the RTL run was not traced.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/epazote_ibc/handoff/`` from the final database.
+``make handoff`` writes the views from the final database into ``build/epazote_ibc/handoff/`` and then checks them
+against the final layout. It fails when a view cannot be written or a check fails. On the R13 layout it took 58 s
+on two threads.
 
 =======================================  ======================================================================
 file                                     content
 =======================================  ======================================================================
-``epazote_ibc.gds``                      layout merged with the standard cells
+``epazote_ibc.gds``                      the flow's GDS, the final layout merged with the standard cell
+                                         layouts, in which the two SRAM macros keep their LEF abstracts
 ``epazote_ibc.v``                        final netlist, with the scan chains and without fill, tap or decap cells
-``epazote_ibc.lef``                      outline, signal pins on the edges given above, VDD and VSS pins on their
-                                         M8 and M9 straps, obstructions on M1 to M7
-``epazote_ibc_SS.lib``                   timing model at SS, 0.63 V, 100 C
-``epazote_ibc_FF.lib``                   timing model at FF, 0.77 V, 0 C
-``epazote_ibc_SS.spef``                  parasitics for the slow corner
-``epazote_ibc_FF.spef``                  parasitics for the fast corner
+``epazote_ibc.lef``                      outline, 515 signal pins with the layers and shapes of the final
+                                         layout, VDD and VSS pins on their 14 M9 and 9 M8 straps, and
+                                         obstructions over the whole of M1 to M7
+``epazote_ibc_SS.lib``                   timing model of the functional mode at SS, 0.63 V, 100 C
+``epazote_ibc_FF.lib``                   timing model of the functional mode at FF, 0.77 V, 0 C
+``epazote_ibc_SS.spef``                  parasitics of the final layout
+``epazote_ibc_FF.spef``                  the same parasitics as the SS file
 ``epazote_ibc_func.sdc``                 standalone constraints of the functional mode
 ``epazote_ibc_shift.sdc``                standalone constraints of the scan shift mode
 =======================================  ======================================================================
 
-Each Liberty view is written in a separate session for its corner, from the block's constraints with their
-driving cells left out, so that the chip's drivers set the input slew.
+In the abstract the M8 straps are pins beside the M9 ones, and the vias up to M8 and M9 are left out, so that M8
+and M9 carry no obstruction and the chip's grid can reach the pins from above. M1 to M7 are obstructed over the
+whole outline, so the signal pins must be reached from outside the block.
+
+The kit has one set of extraction rules, so the two SPEF files are one extraction, written twice. It keeps the via
+resistance and grounds every coupling capacitance at its full value.
+
+Each Liberty model is written in a session of its own for its corner, from the final layout with the hand-off SPEF
+and a copy of the functional constraints without their driving cells. A driving cell on ``clk`` would otherwise be
+counted into every arc of the model. The models have setup and hold arcs for the inputs, clock-to-output arcs for
+the outputs, and the insertion delay and pulse width checks of ``clk`` and ``ring_clk``. They model the functional
+mode only. ``scan_en`` and ``test_mode`` are held at 0 and have no arcs, so shift timing at the chip must use the
+netlist with ``epazote_ibc_shift.sdc``. The models also do not hold the bound of one clock period on ``rst_n`` and
+``ring_rst_n``, which counts from the pin with no clock latency. They give each reset pin a setup arc to its clock
+instead, which is optimistic by about the clock insertion delay (R13 at SS: 882 ps of slack on ``rst_n`` in the
+model, 626 ps in the block). The chip must bound the two reset pins itself. Paths through the macros rest on the
+typical-only SRAM views.
+
+The standalone constraints are written from the project's constraints of each mode, read on the final layout with
+both corners loaded. Every value is a number in ps or fF, and nothing is sourced. The port delays refer
+(``-reference_pin``) to the clock pin of the register whose arrival lies nearest the mean arrival at both corners,
+``u_intake.seeds[1][24]$_DFFE_PP_/CLK`` for ``clk`` and ``u_ring.u_frame.config_data[13]$_DFFE_PP_/CLK`` for
+``ring_clk`` in R13. The files therefore fit this netlist only, and are written again with every new layout. The
+driving cells name no library, so the files serve either corner.
+
+``make handoff`` checks the views against the final layout as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - check
+     - rule
+     - R13
+   * - LEF
+     - Outline, signal pin names, layers and shapes equal to those of the final DEF. Supply pins equal to the DEF's
+       M9 pins and M8 straps. Obstructions on exactly M1 to M7.
+     - pass, 515 signal pins, 23 supply shapes a net
+   * - GDS
+     - Top cell and boundary equal to the DEF. Every signal pin labelled on a pin shape of its DEF layer and shape.
+       Supply pin shapes equal to the DEF's.
+     - pass, 515 signal pins, 28 supply shapes
+   * - Liberty
+     - Setup and hold slack of every port through the model within 2.0 ps of the block's, timed on the final
+       layout and SPEF with every port delay at 0. The reset pins are listed and not compared.
+     - pass, 1,018 slacks at each corner, worst 1.50 ps at SS and 0.58 ps at FF
+   * - constraints
+     - Read into a fresh session with no warning, error or script line, with the same clocks and, within
+       0.01 ps, the same worst setup and hold slack at every port as the project's constraints.
+     - pass in both modes, 2 clocks and 513 ports
 
 Not checked
 -----------
@@ -251,8 +341,9 @@ Not checked
   macro power, total power and the static drop are estimates.
 * The core clock skew is measured within one analysis, late arrival against late and early against early. The
   latest late arrival against the earliest early arrival, with no credit for the common part of the tree, is
-  91.8 ps at SS (R8).
-* The slow and fast SPEF come from one set of RC rules, so their wire parasitics are the same.
+  71.8 ps at SS (the skew check on the R13 layout).
+* Sign-off timed the slow and the fast corner with the same wire parasitics, because the kit has one set of RC
+  rules.
 * Current density in the supply grid is not judged.
 * Capture in test mode is not a timed mode, and the scan simulation checks shift only.
 * The two SRAM macros have no layout in the kit, so DRC and LVS took them as their LEF pins. The DRC deck ran on
@@ -261,4 +352,5 @@ Not checked
 * The clock-domain crossing check is structural and searched the functional mode only. The behavior of the
   handshakes across resets rests on the testbench.
 * The power comes from an activity run without cell delays, so glitch power is left out.
-* The seed link's readiness rule has no test, since a breach needs a sender that breaks it.
+* A breach of the seed link's readiness rule has no test, since it needs a sender that breaks the rule.
+* The hand-off views were checked against the block's own layout only. No chip-level analysis has read them.
