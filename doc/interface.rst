@@ -35,7 +35,7 @@ port                     dir  clock         budget  edge   function
 ``ring_in_data[31:0]``   in   ``ring_clk``  50%     south  ring header or data word
 ``ring_out_valid``       out  ``ring_clk``  50%     south  ring transfer out
 ``ring_out_data[31:0]``  out  ``ring_clk``  50%     south  ring header or data word
-``test_mode``            in   static                south  reset from the pins, for test
+``test_mode``            in   ``clk``       50%     south  static in use, resets from the pins for test
 ``scan_en``              in   both          50%     south  scan shift enable, clock gate test enable
 ``scan_in[15:0]``        in   both          50%     south  scan chain inputs, chain 15 on ``ring_clk``
 ``scan_out[15:0]``       out  both          50%     south  scan chain outputs, chain 15 on ``ring_clk``
@@ -116,8 +116,8 @@ uses
 reconstruction write during a core reset            Ignored. Its area stays unmarked until its top-left word is
                                                     written again after the reset.
 reconstruction write to an area in use by a block   Allowed, and the block uses whatever the banks hold when its
-                                                    rows are read. Integration keeps the reconstruction two
-                                                    superblock rows apart from the blocks in flight.
+                                                    rows are read. Integration must not start superblock row
+                                                    N + 1 while a block of row N is in the unit.
 two seeds with the same vector                      Both are refined and end equal. The lower seed index is
                                                     reported.
 two candidates of one seed with equal cost          The center wins over a neighbor, and the lower neighbor index
