@@ -257,7 +257,8 @@ because several blocks are in the unit at once. Lane occupancy is LANE_BUSY over
 at the end of the run, and both counters leave stall cycles out. The stall share is STALL_CYCLES over the span.
 The figures depend on the workload's mix of sizes, seeds and step counts. The gate-level runs of the synthesized
 and final netlists in R13 gave 640.9 cycles per block and a stall share of 1.07% from each of their four start
-states. The difference from the RTL run was not traced.
+states. The testbench draws ``md_ready`` from ``$urandom``, which the gate-level runs reseed, so their
+backpressure differs from that of the RTL run.
 
 Hand-off views
 --------------
