@@ -149,7 +149,8 @@ stage's own report, where the log reads::
     [INFO GRT-9010] 452 gcell edges exceed the adjusted capacity by 454 tracks; all have free tracks.
 
 The picture is therefore not a map of the global router's grid. All three were drawn by ``flow/picture.tcl`` from
-R8's routed DEF.
+R8's routed DEF. The files in ``runs/`` were drawn again, the same way, from the release layout of run R14, whose
+congestion picture marks 2,061 gcells over the adjusted capacity.
 
 Congestion at the third bank pair
 ---------------------------------
