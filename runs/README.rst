@@ -27,8 +27,12 @@ R10  sign-off mutants,   fb370c1    -       -       -        -         -    -   
 R11  path table,         fb65386    +13.5   0       +9.5     -         -    -         -       ``paths.rst``
      pictures
 R12  sign-off timing,    89c6099    +21.4   0       +12.3    0         0    11,999    -       ``channels.rst``
-     channels of 18.2 um
+     18.2 um channels
+R13  whole sign-off,     89c6099    +21.4   0       +12.3    0         0    11,999    71,698  ``release.rst``
+     record
+R14  make signoff,       ab57dd5    +21.4   0       +12.3    0         0    11,999    71,698  ``release.rst``
+     handoff, release
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option from run R8, and later runs are held to
-its figures.
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
+(from R8 before), and later runs are held to its figures.
