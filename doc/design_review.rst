@@ -94,13 +94,15 @@ Review of the plan
      - The macro clock pins stay on the register tree, each behind a buffer of its own, so the banks are clocked
        level with their channel registers and need little hold repair.
      - runs R5 and R6 (macros and registers within 20 ps at the tree, hold +9.4 ps at FF in R8), run R11 (314 hold
-       cells before 641 of the 2,350 macro data inputs, none on a bank address or enable, 6% of the design's 5,182)
+       cells before 641 of the 2,350 macro data inputs, none on a bank address or enable, 6% of the design's 5,182),
+       run R14 on the release layout (433 before 558 inputs, of 5,682)
    * - DR-14
      - The stage budget left out skew, so a stage has about 510 ps.
      - minor
      - Budget corrected, and the absolute-value and reduction stage is split.
      - runs R6 and R8 (setup +13.8 ps over every stage), run R11 (per-class table, where the source link binds at
-       +13.5 ps and the lane column stage at +31.3 ps is the tightest internal stage)
+       +13.5 ps and the lane column stage at +31.3 ps is the tightest internal stage), run R14 on the release layout
+       (mode decision in binds at +22.2 ps, the lane datapath and validity test at +30.5 ps)
 
 Cases read from the plan
 ------------------------
