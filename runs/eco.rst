@@ -43,12 +43,10 @@ Repair path
 
 The repair and the incremental route were run once on a copy of the same database with both margins raised to
 20 ps (``ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=20``), where 2 setup endpoints and 3,897 hold endpoints lay under the
-margins::
+margins. The repair resized 3 cells and inserted 6,549 hold buffers, 2 gcell edges were left over the adjusted
+capacity by 2 tracks, all with free tracks, and the detailed route ended with no violation (the layout tool's own
+log lines are kept in the tools notes, Log excerpts). The stage's own line read::
 
-    [INFO RSZ-0051] Resized 3 instances: 2 up, 0 up match, 1 down, 0 VT
-    [INFO RSZ-0032] Inserted 6549 hold buffers.
-    [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
-    [INFO DRT-0199]   Number of violations = 0.
     eco: 435 cells resized, 6549 added, 0 removed, 14311 nets routed again, 22 s
 
 =====  ======  =======  =======  =======  =======
@@ -93,5 +91,5 @@ clean export of commit ed7e84a in 5 minutes 42 seconds on four cores::
     figures: period_ns=0.709 setup_slack_ns=0.013833 hold_slack_ns=0.009403
 
 Not checked: the rest of the sign-off command was not run on ``6_final.def``, which is R8's signed-off DEF byte for
-byte. The recovery from a detailed route that stops on a pin without access point (DRT-1231) is not scripted, and the stage
+byte. The recovery from a detailed route that stops on a pin without access point is not scripted, and the stage
 stops with an error if that happens.

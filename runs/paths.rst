@@ -144,11 +144,8 @@ Pictures
 the edges, and no wires, fill or supply. ``runs/layout_routed.png`` adds the signal wires. ``runs/congestion.png``
 shows the demand that the layout viewer estimates from the placement (RUDY) under a cross for each of the 386 gcells
 that the route stage's global route of R8 left above the capacity adjusted by 25%. The crosses come from the route
-stage's own report, where the log reads::
-
-    [INFO GRT-9010] 452 gcell edges exceed the adjusted capacity by 454 tracks; all have free tracks.
-
-The picture is therefore not a map of the global router's grid. All three were drawn by ``flow/picture.tcl`` from
+stage's own report, whose log counts 452 gcell edges over the adjusted capacity by 454 tracks, all with free
+tracks (the log line is kept in the tools notes, Log excerpts). The picture is therefore not a map of the global router's grid. All three were drawn by ``flow/picture.tcl`` from
 R8's routed DEF. The files in ``runs/`` were drawn again, the same way, from the release layout of run R14, whose
 congestion picture marks 2,061 gcells over the adjusted capacity.
 

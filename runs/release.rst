@@ -41,10 +41,9 @@ include::
     stall paths: 69 clock gates in the design, 0 endpoints with negative slack at slow
     SCAN PASS
     xcheck pass
-    eqcheck: pass in 34 s
     SIGNOFF PASS epazote_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The worst stall path is +93.1 ps (``u_stall.queue_held`` to a macro input) and the worst into a clock gate enable
+The equivalence step proved the routed netlist equal to the RTL in 34 s. The worst stall path is +93.1 ps (``u_stall.queue_held`` to a macro input) and the worst into a clock gate enable
 +138.8 ps. The bench-assert step ran all twelve testbench runs from three random start states with the RTL
 assertions on, 36 runs.
 
