@@ -3,18 +3,18 @@ BENCH_DIR := $(BUILD)/bench_assert
 BENCH_SEEDS ?= 1 2 3
 
 .PHONY: bench-assert
-bench-assert: design.json
+bench-assert: $(DESIGN_JSON) $(if $(SOURCE),$(SOURCE).applied)
 	@rm -rf $(BENCH_DIR)
 	@mkdir -p $(BENCH_DIR)
-	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	@python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 		> $(BENCH_DIR)/files.f
-	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["plusargs"]))' \
+	@python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["bench"]["plusargs"]))' \
 		> $(BENCH_DIR)/runs.txt
-	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	@period=$$(python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])'); \
 	status=0; \
 	while read -r plusargs; do \
 		for seed in $(BENCH_SEEDS); do \
-			name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',-')_seed$$seed; \
+			name=$$(echo "$${plusargs%% *}" | tr -d "+" | tr " =" ",-")_seed$$seed; \
 			timeout 300 poppy sim -f $(BENCH_DIR)/files.f rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_64x64.v \
 				--top $(TOP)_tb --seed $$seed --two-state=random:$$seed --two-state-module $(TOP) \
 				--cache $(BENCH_DIR)/cache $$plusargs +period_ns=$$period > $(BENCH_DIR)/$$name.log 2>&1 \
