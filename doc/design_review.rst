@@ -99,10 +99,13 @@ Review of the plan
    * - DR-14
      - The stage budget left out skew, so a stage has about 510 ps.
      - minor
-     - Budget corrected, and the absolute-value and reduction stage is split.
+     - Budget corrected, and the absolute-value and reduction stage is split. The budget takes the derate on the
+       data path alone, so the skew is read per timed pair of clock sinks with the derate of both clock branches in
+       it.
      - runs R6 and R8 (setup +13.8 ps over every stage), run R11 (per-class table, where the source link binds at
        +13.5 ps and the lane column stage at +31.3 ps is the tightest internal stage), run R14 on the release layout
-       (mode decision in binds at +22.2 ps, the lane datapath and validity test at +30.5 ps)
+       (mode decision in binds at +22.2 ps, the lane datapath and validity test at +30.5 ps), run R15 (worst pair
+       51.7 ps at SS and 31.6 ps at FF against 60 ps, ``make skew``)
 
 Cases read from the plan
 ------------------------

@@ -363,10 +363,29 @@ the tree builder balances the macros with the registers instead of giving them a
 clocked the banks 80 to 140 ps after their channel registers. The pipeline registers sit behind 69 integrated clock
 gates, whose enables carry the stall. ``ring_clk`` has its own tree for the ring node.
 
-Each stage has about 510 ps for logic after clock-to-output, setup, 21 ps of uncertainty, 60 ps of skew and the
-5% derate. The window read stage holds the macro read (240 ps derated), the row-select AND-OR and the wire to the
-register. The port budgets leave 425 ps inside for the seed and source links, 390 ps for the reconstruction link
-and 248 ps for the mode decision link, whose ready is caught in a flop beside its pin.
+Each stage has about 510 ps for logic after clock-to-output, setup, 21 ps of uncertainty, 60 ps of skew and the 5%
+derate. The derate is taken on the data path alone: with the 69 ps clock-to-output and 24 ps setup of the scan flop
+``SDFHx1`` at SS (20 ps slew, 2.9 fF), (709 - 21 - 60 - 24) / 1.05 - 69 gives 506 ps. The window read stage holds the
+macro read (240 ps derated), the row-select AND-OR and the wire to the register. The port budgets leave 425 ps inside
+for the seed and source links, 390 ps for the reconstruction link and 248 ps for the mode decision link, whose ready
+is caught in a flop beside its pin.
+
+The 60 ps skew is therefore read as the sign-off timing charges it to a path. For every pair of ``clk`` sinks
+(register and macro clock pins) joined by a timed path, the setup skew is the late arrival at the launching sink
+less the early arrival at the capturing sink, less the credit for the part of the tree that both share (clock
+reconvergence pessimism removal). The hold skew is the late capture against the early launch, taken the same way.
+Uncertainty is not part of either. The worst pair must be within 60 ps in both directions at SS and at FF. The
+clock gate enables are not pairs of sinks, because the gates are nodes of the tree and the paths into their enables
+are timed as stall paths. The ports have their own budget against the mean arrival.
+
+The reason is the budget above. Its derate item leaves the clock out, so the derate of the launch and capture
+branches below their common point has to come out of the 60 ps, and that is exactly what the sign-off timing
+charges to every path: 5% late on the launch branch and 5% early on the capture branch, with the shared trunk given
+back. The spread of arrivals within one analysis leaves the branch derate out, and would let a tree pass that
+breaks the stage budget. The latest late arrival against the earliest early arrival of any two sinks charges the
+derate of the shared trunk as well, which no path pays, and pairs sinks that no path joins. It is reported for
+information only. On the release layout the worst pair is 51.7 ps at SS and 31.6 ps at FF, against 28.1 ps within
+one analysis and 71.8 ps latest late against earliest early (run R15).
 
 Power
 -----

@@ -32,6 +32,8 @@ R13  whole sign-off,     89c6099    +21.4   0       +12.3    0         0    11,9
      record
 R14  make signoff,       ab57dd5    +21.4   0       +12.3    0         0    11,999    71,698  ``release.rst``
      handoff, release
+R15  skew reading,       ab57dd5    -       -       -        -         -    -         -       ``skew.rst``
+     release layout
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
