@@ -147,6 +147,26 @@ stall-paths: $(BUILD)/6_final.odb
 	@grep -E "^u_stall|^cause|^stall" $(BUILD)/stall_paths.log
 	@grep -qE "^stall paths: .* 0 endpoints with negative slack" $(BUILD)/stall_paths.log
 
+.PHONY: hold-cells
+# where the hold cells sit and what they serve, at FF in both modes, each mode in a session of its own
+HOLD_CELLS_DB ?= $(BUILD)/6_final.odb
+HOLD_CELLS_DIR ?= $(BUILD_DIR)/hold_cells
+HOLD_CELLS_MARGIN ?= $(ECO_HOLD_MARGIN)
+hold-cells: $(HOLD_CELLS_DB)
+	@mkdir -p $(HOLD_CELLS_DIR)
+	@rm -f $(HOLD_CELLS_DIR)/hold_cells*
+	@status=0; \
+	for step in shift:table func:census shift:removal func:removal; do \
+		log=$(HOLD_CELLS_DIR)/hold_cells_$${step/:/_}.log; \
+		HOLD_CELLS_MODE=$${step%:*} HOLD_CELLS_STEP=$${step#*:} HOLD_CELLS_DB=$(abspath $(HOLD_CELLS_DB)) \
+			HOLD_CELLS_DIR=$(HOLD_CELLS_DIR) HOLD_CELLS_MARGIN=$(HOLD_CELLS_MARGIN) $(LAYOUT_RUN) \
+			flow/hold_cells.tcl > $$log 2>&1 || status=1; \
+		grep -E "^hold|rror" $$log; \
+		test $$status -eq 0 || break; \
+	done; \
+	grep -qE "^hold cells: pass" $(HOLD_CELLS_DIR)/hold_cells_func_removal.log 2>/dev/null || status=1; \
+	exit $$status
+
 picture: $(BUILD)/6_final.odb
 	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1

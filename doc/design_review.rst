@@ -95,7 +95,8 @@ Review of the plan
        level with their channel registers and need little hold repair.
      - runs R5 and R6 (macros and registers within 20 ps at the tree, hold +9.4 ps at FF in R8), run R11 (314 hold
        cells before 641 of the 2,350 macro data inputs, none on a bank address or enable, 6% of the design's 5,182),
-       run R14 on the release layout (433 before 558 inputs, of 5,682)
+       run R14 on the release layout (433 before 558 inputs, of 5,682), run R16 (378 cells serve macro inputs alone,
+       16 of them on bank addresses, 4 directly before the pins)
    * - DR-14
      - The stage budget left out skew, so a stage has about 510 ps.
      - minor

@@ -34,6 +34,8 @@ R14  make signoff,       ab57dd5    +21.4   0       +12.3    0         0    11,9
      handoff, release
 R15  skew reading,       ab57dd5    -       -       -        -         -    -         -       ``skew.rst``
      release layout
+R16  hold cell census,   ab57dd5    -       -       -        -         -    -         -       ``hold_cells.rst``
+     release layout
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
