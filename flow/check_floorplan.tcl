@@ -252,11 +252,14 @@ verdict pins [expr {![llength $misplaced]}] "[llength [$block getBTerms]] ports 
 
 # routing layers
 set high_wires 0
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
         if {[$shape isVia]} continue
         if {[[$shape getTechLayer] getName] in {M8 M9}} {
             incr high_wires

@@ -119,7 +119,12 @@ foreach line $lines {
 }
 verdict constrained [expr {![llength $loose]}] "[llength $loose] unconstrained endpoints [lrange $loose 0 4]"
 set unmatched 0
-foreach log {route.log eco.log} {
+# logs of the sessions that read the constraints, route and ECO stage or the functional ECO alone
+set logs {route.log eco.log}
+if {[info exists ::env(CHECK_LOGS)]} {
+    set logs $::env(CHECK_LOGS)
+}
+foreach log $logs {
     set handle [open $::env(BUILD_DIR)/$log]
     foreach line [split [read $handle] "\n"] {
         if {[regexp {STA-(0366|0567|1554)} $line] || [string match "*matches nothing*" $line]} {
