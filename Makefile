@@ -3,9 +3,24 @@ SHELL := /bin/bash
 TOP := epazote_ibc
 LANES ?= 4
 THREADS ?= 8
-BUILD ?= build/$(TOP)
 SDC := constraints/$(TOP).sdc
-RTL_FILES ?= $(filter-out rtl/macros/% rtl/ibc_clock_gate.v rtl/ibc_reset_sync.v,$(shell cat rtl/files.f)) \
+
+# ECO=1 builds and checks release 1.1, the duplicate-seed ECO on release 1.0's final database, from a patched copy of
+# the sources under its own build folder. Release 1.0's rules stay as they were.
+ECO ?= 0
+RELEASE_BUILD := build/$(TOP)
+ifeq ($(ECO),1)
+BUILD ?= build/$(TOP)_eco
+SOURCE := $(BUILD)/src/
+CONFIG := $(TOP)_eco
+DESIGN_JSON := eco/design.json
+else
+BUILD ?= $(RELEASE_BUILD)
+SOURCE :=
+CONFIG := $(TOP)
+DESIGN_JSON := design.json
+endif
+RTL_FILES ?= $(addprefix $(SOURCE),$(filter-out rtl/macros/% rtl/ibc_clock_gate.v rtl/ibc_reset_sync.v,$(shell cat rtl/files.f))) \
 	flow/ibc_clock_gate.v flow/ibc_reset_sync.v
 
 include $(sort $(wildcard tools/*.mk))
@@ -24,6 +39,7 @@ GDS_FILES := flow/gds.py
 
 .PHONY: all synth floorplan place cts route eco gds signoff-early check-floorplan check-route picture unit function ci \
 	signoff signoff-run clean FORCE
+.DEFAULT_GOAL := all
 all: eco
 
 # Each stage's inputs are summed by content, and a stage runs again only when its sum changes.
@@ -45,6 +61,11 @@ $(NETLIST): $(BUILD)/synth.sum
 
 synth: $(NETLIST)
 
+# post-route repair margins in ps, of release 1.0's ECO stage and of the functional ECO alike
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+
+ifneq ($(ECO),1)
 # floorplan, pins, power grid and scan flops
 $(BUILD)/floorplan.sum: $(BUILD)/synth.sum FORCE
 	$(call content_sum,$< $(FLOW_COMMON) $(FLOORPLAN_FILES),$(LAYOUT_VERSION))
@@ -81,9 +102,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sum $(BUILD)/4_cts.odb
 
 route: $(BUILD)/5_route.odb
 
-# post-route repair in both modes at both corners, with the margins that it keeps in ps
-ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 5
+# post-route repair in both modes at both corners, with the margins that it keeps
 $(BUILD)/eco.sum: $(BUILD)/route.sum FORCE
 	$(call content_sum,$< $(FLOW_COMMON) $(ECO_FILES),$(LAYOUT_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
@@ -93,6 +112,46 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/5_route.odb
 	@grep "^eco:" $(BUILD)/eco.log
 
 eco: $(BUILD)/6_final.odb
+
+else
+# the patched copy of the sources
+PATCH := eco/drop_duplicates.patch
+PATCHED_FROM := $(sort $(shell find rtl model tb tests doc -type f -not -name '*.pyc')) design.json
+
+$(BUILD)/source.sum: FORCE
+	$(call content_sum,$(PATCH) $(PATCHED_FROM),)
+
+$(SOURCE).applied: $(BUILD)/source.sum
+	rm -rf $(SOURCE)
+	mkdir -p $(SOURCE)
+	cp -r rtl model tb tests doc design.json $(SOURCE)
+	patch -d $(SOURCE) -p1 --quiet --no-backup-if-mismatch < $(PATCH)
+	touch $@
+
+source: $(SOURCE).applied
+
+$(BUILD)/synth.sum: $(SOURCE).applied
+
+# release 1.0's final database, which the ECO starts from
+.PHONY: source release-database
+release-database:
+	$(MAKE) --no-print-directory ECO=0 BUILD=$(RELEASE_BUILD) eco
+
+# the functional ECO on that database
+FUNCTIONAL_ECO_FILES := eco/functional_eco.tcl
+$(BUILD)/eco.sum: $(BUILD)/synth.sum release-database FORCE
+	$(call content_sum,$< $(RELEASE_BUILD)/6_final.def $(RELEASE_BUILD)/synth/$(TOP).v $(FLOW_COMMON) \
+		$(FUNCTIONAL_ECO_FILES),$(LAYOUT_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.sum $(NETLIST)
+	ECO_START=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_REFERENCE=$(abspath $(RELEASE_BUILD))/synth/$(TOP).v \
+		ECO_NETLIST=$(NETLIST) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(LAYOUT_RUN) -log $(BUILD)/eco.log eco/functional_eco.tcl > /dev/null \
+		|| { rm -f $@; tail -20 $(BUILD)/eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/eco.log
+
+eco: $(BUILD)/6_final.odb
+endif
 
 # layout
 $(BUILD)/gds.sum: $(BUILD)/eco.sum FORCE
@@ -104,17 +163,26 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sum $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 # checks
+ifneq ($(ECO),1)
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
 	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/3_place.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
+CHECK_LOGS := route.log eco.log
+else
+# The ECO has no floorplan or placement stage of its own, so its final layout takes the placed checks.
+check-floorplan: $(BUILD)/6_final.odb
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/6_final.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
+		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
+CHECK_LOGS := eco.log
+endif
 
 signoff-early: $(BUILD)/3_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/3_place.def
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
 
 check-route: $(BUILD)/6_final.odb
-	$(LAYOUT_RUN) flow/check_route.tcl > $(BUILD)/check_route.log 2>&1 || { grep -E "pass|FAIL|rror" $(BUILD)/check_route.log; exit 1; }
+	CHECK_LOGS="$(CHECK_LOGS)" $(LAYOUT_RUN) flow/check_route.tcl > $(BUILD)/check_route.log 2>&1 || { grep -E "pass|FAIL|rror" $(BUILD)/check_route.log; exit 1; }
 	@grep -E "^[a-z-]+ +(pass|FAIL)|check:" $(BUILD)/check_route.log
 	@! grep -E "STA-0366|STA-0567" $(BUILD)/check_route.log
 
@@ -176,8 +244,8 @@ unit:
 	bash tests/unit/run_step_control.sh
 
 # testbench, coverage and mutants of the RTL
-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+function: $(if $(SOURCE),$(SOURCE).applied)
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function_$(CONFIG)
 
 # Every step of a list runs, each gets a line, and the summary line counts them.
 define run_steps
@@ -190,26 +258,44 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function unit bench-assert gds check-floorplan check-route signoff-early equivalence xcheck
+# Release 1.1's list takes the ECO through routing, the routed-layout checks and its equivalence proof.
+ifneq ($(ECO),1)
+CI_STEPS := function unit bench-assert gds check-floorplan check-route signoff-early equivalence xcheck eco-ci
+else
+CI_STEPS := function bench-assert gds check-floorplan check-route equivalence xcheck
+endif
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
+.PHONY: eco-ci eco-signoff
+eco-ci:
+	$(MAKE) --no-print-directory ECO=1 ci
+
 # the sign-off command, which reads the layout from the build folder that [files] names
 signoff-run: $(BUILD)/6_final.gds
-	@test "$(BUILD)" = "build/$(TOP)" || { echo "signoff-run: [files] names build/$(TOP), not $(BUILD)"; exit 1; }
-	signoff run signoff/$(TOP).toml -j 8
+	@test "$(BUILD)" = "build/$(CONFIG)" || { echo "signoff-run: [files] names build/$(CONFIG), not $(BUILD)"; exit 1; }
+	signoff run signoff/$(CONFIG).toml -j 8
 
 # the whole sign-off of the final layout, with every check of the project's own
+# Release 1.0's list ends with the whole list of the ECO, on its own layout and configuration.
+ifneq ($(ECO),1)
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xcheck equivalence unit bench-assert \
+	picture signoff-run paths eco-signoff
+else
+SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xcheck equivalence bench-assert \
 	picture signoff-run paths
+endif
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+eco-signoff:
+	$(MAKE) --no-print-directory ECO=1 signoff
 
 # per-class path table, pictures for runs/ and the congestion hotspot
 # FINAL_DEF is the database of the ECO stage, SIGNOFF_OUT the folder of the last `signoff run` (parasitics/SS.spef
 # and FF.spef), CONGESTION_RPT the route stage's report of gcells over the adjusted capacity.
 FINAL_DEF ?= $(BUILD_DIR)/6_final.def
-SIGNOFF_OUT ?= $(abspath build/signoff/$(TOP))
+SIGNOFF_OUT ?= $(abspath build/signoff/$(CONFIG))
 CONGESTION_RPT ?= $(BUILD_DIR)/reports/congestion_repair.rpt
 HOTSPOT_BOX ?= 105 86 125 100
 
