@@ -238,3 +238,79 @@ Review of the specification
      - minor
      - Floorplan and clocking sections added, port and register tables kept in the interface reference only.
      - this document set
+
+Review of the duplicate-seed change
+-----------------------------------
+
+Release 1.1 drops a seed whose vector equals that of a lower-index seed of the same block. The change was reviewed
+by a reviewer who had only the requirements and the change (the statement of the change and its difference to the
+specification, interface reference, model and RTL), looking for failures in ordinary operation, at limits and at
+mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - Edited in place, the RTL change would make ``make`` synthesize and lay out a new netlist, so release 1.0's
+       database could no longer be rebuilt and the ECO would have nothing to start from.
+     - serious
+     - None needed in the design. The change is carried as a patch that make applies to a copy, release 1.0's
+       RTL and scripts are unchanged, and the ECO has a sign-off configuration of its own.
+     - ``make`` rebuilds release 1.0's final DEF byte for byte (run R17)
+   * - CR-2
+     - Two equal seeds of one block read the same rows at different cycles. A reconstruction write to those rows
+       between the reads (allowed while a block is in the unit) can make the higher index end at a lower cost, so
+       release 1.0 reported it and release 1.1 reports the lower index. The claim of an unchanged result fails.
+     - minor
+     - The specification limits the claim to a window that does not change during the block, and states that the
+       result is otherwise that of the lower index. The interface reference says only that the lowest index is
+       refined.
+     - none: no run writes a block's rows while two equal seeds read them
+   * - CR-3
+     - "Present" took three meanings: below the seed count (specification), the intake register that now also
+       drops duplicates (RTL), and a third status (model). An absent seed could now sit below the count.
+     - minor
+     - The specification defines a duplicate as a seed below the count that equals a lower index, handled from
+       intake on like an illegal seed.
+     - ``pointer`` groups 50 to 79, with duplicates in the middle of a block and of an illegal seed
+   * - CR-4
+     - With three or four equal seeds, "the higher index is dropped" does not say which seeds go.
+     - note
+     - The interface row reads "every seed but the lowest index among them".
+     - ``pointer``, three and four equal seeds
+   * - CR-5
+     - No test covered the rule, and LANE_BUSY and WORK_CYCLES change.
+     - minor
+     - Directed cases for every index pair, three and four equal, a copy of an illegal seed, a copy of a seed that
+       waits for ``rec_ptr``, and equal vectors in two blocks, each against a reference group without the copies,
+       with LANE_BUSY checked exactly at the end of every run.
+     - ``pointer`` groups 50 to 82, every run's LANE_BUSY check
+   * - CR-6
+     - If a block's completion were keyed to its last seed below the count, a block whose last seed is a
+       duplicate would never complete, the table would fill and ``seed_ready`` would stay low.
+     - none found
+     - The drop uses the path of an illegal seed, which release 1.0 already takes at any index.
+     - ``pointer`` groups with the last seed a duplicate, ``texture`` duplicate workload
+   * - CR-7
+     - The new path from the check counters through the entry's seeds and three 32-bit compares into the intake
+       register must meet the 709 ps clock on the routed layout.
+     - none found
+     - Timed at both corners after the ECO.
+     - ECO sign-off run (run R17)
+   * - CR-8
+     - The prediction of the duplicate workload's throughput from the specification's slot schedule came out 1.4%
+       above the measured figure. The specification left out five latencies that the RTL has had since release
+       1.0: the step control chooses a slot's seed six edges before the slot starts, the intake checks one seed an
+       edge, ``src_ready`` rises two edges after a header, a seed's end is decided eight edges after its last row,
+       and a seed dropped at its center pass keeps its slot for one frame.
+     - minor
+     - The specification and the interface reference state the five latencies, and the schedule estimate takes
+       them from there. The RTL is unchanged. Measured on the schedule's own time base, both workloads now equal
+       the estimate.
+     - ``texture`` and ``workload`` FIGURE lines against the case generator's estimate (run R17)

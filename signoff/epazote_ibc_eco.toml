@@ -60,6 +60,13 @@ scheme = "qualified"
 from = ["*u_frame.config_data", "*u_core.status_data"]
 reason = "held from before the request rises until the acknowledge returns, and captured on the synchronized request"
 
+# Throughput of the duplicate workload on the slot schedule's own time base (stall cycles left out of the span), at
+# least what the schedule of the specification predicts once the dropped seeds take no slot: 534.3 cycles per
+# block, from the case generator's estimate.
+[[goal]]
+figure = "bench_duplicates_schedule_cycles_per_block"
+max = 534.3
+
 # ECO goals, bounds set from the first ECO run (run R17: 486 cells added, 1,192 nets routed again)
 [[goal]]
 figure = "cells_added"
