@@ -116,8 +116,10 @@ hold uncertainty on both clocks, which must cover the jitter of the clocks that 
 Port budgets count from the mean clock arrival at the block's registers. The chip's clock tree should therefore take
 ``clk`` as a sink with the insertion delay above when it balances this block against the seed, source,
 reconstruction and mode decision blocks. Inside the block the core clock skew, over the 10,537 clock pins of the
-registers and macros, is 28.1 ps at SS and 22.7 ps at FF against the specification's 60 ps (the skew check on the
-R13 layout), and every port register lies within 12.8 ps of the mean arrival (R13).
+registers and macros, is 51.7 ps at SS and 31.6 ps at FF against the specification's 60 ps, read as the
+specification defines it (worst timed pair, late launch against early capture with common-path credit, run R15 on
+the release 1.0 layout, the same on release 1.1's), and every port register lies within 12.8 ps of the mean arrival
+(R13).
 
 Resets
 ------
@@ -335,14 +337,69 @@ driving cells name no library, so the files serve either corner.
        0.01 ps, the same worst setup and hold slack at every port as the project's constraints.
      - pass in both modes, 2 clocks and 513 ports
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO. A seed whose vector equals that of a lower-index seed of the
+same block is dropped at intake, takes no slot and no lane pass, and is not refined (specification, Seed link).
+The result of a block is unchanged while the window rows that it reads do not change during the block, and
+LANE_BUSY and WORK_CYCLES count only the work of the seeds that are refined. No port, ring register, reset, clock
+or scan chain changes, and no flip-flop is added. The specification now also states five latencies of the step
+control, intake, source link and result queue that release 1.0's RTL already had (specification, Step schedule),
+and the interface reference states when ``src_ready`` and ``seed_ready`` rise again.
+
+For the chip, the layout changes inside the outline only. The ECO started from release 1.0's final database, added
+486 cells and removed 8 next to the seed intake, moved no cell, and routed 1,192 nets again (run R17). The LEF
+abstract is byte for byte the same as release 1.0's, and the GDS, netlist, Liberty, SPEF and standalone
+constraints are written again from the ECO database by ``make ECO=1 handoff``, whose checks all passed. The
+standalone constraints now refer their port delays to ``u_step.check_y_minus[10]$_DFFE_PP_/CLK``, the register
+whose clock arrival now lies nearest the mean. The Liberty port slacks that moved by more than 1 ps are these
+(worst of each group, port delays at 0, both views timed on their own layouts by the view check):
+
+==================  ======  ==========  ==========  =========================================
+port                corner  release     release     cause
+                            1.0         1.1
+==================  ======  ==========  ==========  =========================================
+``src_ready``       SS      +88.8 ps    +83.6 ps    setup of the output, wires routed again
+                                                    near the intake
+``seed_ready``      SS      +124.6 ps   +120.4 ps   the same
+``md_valid``        SS      +218.8 ps   +214.9 ps   the same
+``md_data[63:32]``  SS      +261.2 ps   +258.1 ps   the same, worst bit
+``src_ready``       FF      +333.6 ps   +331.0 ps   the same
+``md_valid``        FF      +401.8 ps   +399.5 ps   the same
+==================  ======  ==========  ==========  =========================================
+
+Every other port's setup and hold slack in both views stayed within 1 ps of release 1.0's, and the worst port
+slack of each group at each corner is unchanged but for the rows above and ``seed_data`` and ``seed_valid``, whose
+worst input hold slack moved by at most 1.6 ps. The timing views still agree with the block within 1.11 ps at SS
+and 0.58 ps at FF.
+
+Throughput rises where hash search sends duplicate seeds. The duplicate workload at the end of the testbench run
+``texture`` (240 blocks, 23.8% of the seeds duplicates) gave these figures on the RTL at 709 ps, beside the
+sustained workload of release 1.0, whose few chance duplicates (6 of 984 seeds) are now dropped as well.
+
+==============================  ===================  ===================
+figure                          duplicate workload   sustained workload
+==============================  ===================  ===================
+blocks per second               2.61 million         2.21 million
+cycles per block                539.9                637.1
+cycles per block, schedule      534.3                630.0
+estimate of the slot schedule   534.3                630.0
+stall share                     1.04%                1.10%
+==============================  ===================  ===================
+
+With release 1.0's RTL the duplicate workload takes 645.7 cycles per block. The schedule figures leave the stall
+cycles out of the span, as the slot schedule does, and equal the case generator's estimate from the
+specification's schedule.
+
 Not checked
 -----------
 
 * The SRAM timing and power views are typical only. Paths through the macros carry twice the cells' derate, and
   macro power, total power and the static drop are estimates.
-* The core clock skew is measured within one analysis, late arrival against late and early against early. The
-  latest late arrival against the earliest early arrival, with no credit for the common part of the tree, is
-  71.8 ps at SS (the skew check on the R13 layout).
+* The latest late clock arrival against the earliest early one over all sinks, with no credit for the common part
+  of the tree and pairing sinks that no path joins, is 71.8 ps at SS and 47.3 ps at FF (run R15). It is given as
+  information only, since the specification's skew budget is the worst timed pair.
 * Sign-off timed the slow and the fast corner with the same wire parasitics, because the kit has one set of RC
   rules.
 * Current density in the supply grid is not judged.
