@@ -36,7 +36,10 @@ R15  skew reading,       ab57dd5    -       -       -        -         -    -   
      release layout
 R16  hold cell census,   ab57dd5    -       -       -        -         -    -         -       ``hold_cells.rst``
      release layout
+R17  duplicate-seed      86d0ba8    +19.9   0       +12.3    0         0    12,064    71,600  ``eco_duplicates.rst``
+     ECO, whole sign-off
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
-(from R8 before), and later runs are held to its figures.
+(from R8 before), and later runs are held to its figures. Its rows named ``epazote_ibc_eco`` are those of the ECO
+configuration, from run R17.
