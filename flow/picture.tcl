@@ -8,7 +8,7 @@ read_def $::env(PICTURE_DEF)
 
 # The congestion view marks the gcells that the route stage's global route left over the adjusted capacity.
 set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "floorplan"}]
-if {$view ni {floorplan routed congestion}} {
+if {$view ni {floorplan routed congestion eco}} {
     error "picture: no view named $view"
 }
 if {$view eq "congestion"} {

@@ -15,6 +15,24 @@ if {$view eq "floorplan"} {
     }
 }
 
+# eco: the floorplan view with the cells that the functional ECO added
+if {$view eq "eco"} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    set added 0
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {[[$instance getMaster] isBlock]} {
+            gui::highlight_inst [$instance getName] 3
+        } elseif {[string match eco_* [$instance getName]]} {
+            gui::highlight_inst [$instance getName] 0
+            incr added
+        }
+    }
+    if {$added == 0} {
+        error "picture: no cell added by the functional ECO"
+    }
+    puts "picture: $added cells added by the functional ECO"
+}
+
 # congestion: demand estimated from the placement, under the route stage's gcells over capacity
 if {$view eq "congestion"} {
     gui::set_display_controls "Shape Types/Routing/*" visible false

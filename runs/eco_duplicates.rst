@@ -36,7 +36,8 @@ below them.
     eco: 486 cells added, 8 removed, 0 resized, 0 moved, 1192 nets routed again, 0 DRC markers, 81 s
 
 The incremental global route of the touched nets left 38 gcell edges over the adjusted capacity, all with free
-tracks, and the detailed route ended with no marker. The 486 cells are 459 of the cone and 27 buffers. 280 of them are the 4:1 selection of the entry's lower seeds,
+tracks, and the detailed route ended with no marker. Of the 486 cells, 458 carry the copied cone's names (459 were copied) and 28 are buffers of the sizing and repair
+steps. ``runs/layout_eco.png`` marks the 458 in green, east of the window banks beside the intake registers. 280 of them are the 4:1 selection of the entry's lower seeds,
 which has no counterpart in release 1.0's logic to share.
 
 Figures
