@@ -262,7 +262,7 @@ mode changes.
      - serious
      - None needed in the design. The change is carried as a patch that make applies to a copy, release 1.0's
        RTL and scripts are unchanged, and the ECO has a sign-off configuration of its own.
-     - ``make`` rebuilds release 1.0's final DEF byte for byte (run R17)
+     - ``make`` rebuilds release 1.0's final DEF byte for byte (run R18)
    * - CR-2
      - Two equal seeds of one block read the same rows at different cycles. A reconstruction write to those rows
        between the reads (allowed while a block is in the unit) can make the higher index end at a lower cost, so
