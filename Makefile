@@ -220,6 +220,7 @@ stall-paths: $(BUILD)/6_final.odb
 HOLD_CELLS_DB ?= $(BUILD)/6_final.odb
 HOLD_CELLS_DIR ?= $(BUILD_DIR)/hold_cells
 HOLD_CELLS_MARGIN ?= $(ECO_HOLD_MARGIN)
+HOLD_CELLS_MAX ?=
 hold-cells: $(HOLD_CELLS_DB)
 	@mkdir -p $(HOLD_CELLS_DIR)
 	@rm -f $(HOLD_CELLS_DIR)/hold_cells*
@@ -227,12 +228,26 @@ hold-cells: $(HOLD_CELLS_DB)
 	for step in shift:table func:census shift:removal func:removal; do \
 		log=$(HOLD_CELLS_DIR)/hold_cells_$${step/:/_}.log; \
 		HOLD_CELLS_MODE=$${step%:*} HOLD_CELLS_STEP=$${step#*:} HOLD_CELLS_DB=$(abspath $(HOLD_CELLS_DB)) \
-			HOLD_CELLS_DIR=$(HOLD_CELLS_DIR) HOLD_CELLS_MARGIN=$(HOLD_CELLS_MARGIN) $(LAYOUT_RUN) \
-			flow/hold_cells.tcl > $$log 2>&1 || status=1; \
+			HOLD_CELLS_DIR=$(HOLD_CELLS_DIR) HOLD_CELLS_MARGIN=$(HOLD_CELLS_MARGIN) HOLD_CELLS_MAX=$(HOLD_CELLS_MAX) \
+			$(LAYOUT_RUN) flow/hold_cells.tcl > $$log 2>&1 || status=1; \
 		grep -E "^hold|rror" $$log; \
 		test $$status -eq 0 || break; \
 	done; \
 	grep -qE "^hold cells: pass" $(HOLD_CELLS_DIR)/hold_cells_func_removal.log 2>/dev/null || status=1; \
+	exit $$status
+
+.PHONY: leakage
+# standard-cell leakage at SS 100 C in uW, held to LEAKAGE_MAX_UW where it is set, with the hold cells split by the
+# census in HOLD_CELLS_DIR where one was taken on the same layout
+LEAKAGE_DB ?= $(BUILD)/6_final.odb
+LEAKAGE_MAX_UW ?=
+leakage: $(LEAKAGE_DB)
+	@mkdir -p $(BUILD)
+	@status=0; \
+	LEAKAGE_DB=$(abspath $(LEAKAGE_DB)) LEAKAGE_MAX_UW=$(LEAKAGE_MAX_UW) HOLD_CELLS_DIR=$(HOLD_CELLS_DIR) \
+		$(LAYOUT_RUN) flow/leakage.tcl > $(BUILD)/leakage.log 2>&1 || status=1; \
+	grep -E "^leakage|rror" $(BUILD)/leakage.log; \
+	grep -qE "^leakage: pass" $(BUILD)/leakage.log || status=1; \
 	exit $$status
 
 picture: $(BUILD)/6_final.odb

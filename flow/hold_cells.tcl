@@ -555,3 +555,15 @@ foreach class $classes {
 }
 close $report
 puts "hold cells: census of $total cells in [dict size $class_count] classes"
+
+set bound $::env(HOLD_CELLS_MAX)
+if {$bound ne ""} {
+    if {![string is integer -strict $bound]} {
+        error "hold cells: bound '$bound' is not a count of cells"
+    }
+    set verdict [expr {$total > $bound ? "FAIL" : "pass"}]
+    puts "hold cells: $total cells, at most $bound: $verdict"
+    if {$verdict eq "FAIL"} {
+        exit 1
+    }
+}
