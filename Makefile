@@ -359,6 +359,8 @@ handoff-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	$(LAYOUT_RUN) -log $(BUILD)/handoff_views.log flow/handoff_views.tcl > /dev/null \
 		|| { tail -5 $(BUILD)/handoff_views.log; exit 1; }
+	$(LAYOUT_RUN) -log $(BUILD)/scan_description.log flow/scan_description.tcl > /dev/null \
+		|| { tail -5 $(BUILD)/scan_description.log; exit 1; }
 	@for mode in func shift; do \
 		echo "handoff: constraints of mode $$mode"; \
 		HANDOFF_MODE=$$mode $(LAYOUT_RUN) -log $(BUILD)/handoff_sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null \
@@ -379,6 +381,7 @@ define check_views
 	python3 flow/check_views_layout.py > $(BUILD)/check_views_layout.log 2>&1 \
 		|| { status=1; tail -3 $(BUILD)/check_views_layout.log; }; \
 	grep -E "^[a-z-]+ +(pass|FAIL)|check:" $(BUILD)/check_views_layout.log; \
+	python3 flow/check_scan_description.py $(HANDOFF_DIR)/$(TOP)_scan.def $(HANDOFF_DIR)/$(TOP).v || status=1; \
 	for corner in slow fast; do \
 		CHECK_SIDE=block CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/check_views_timing.tcl \
 			> $(BUILD)/check_views_block_$$corner.log 2>&1 || status=1; \

@@ -284,6 +284,7 @@ file                                     content
 ``epazote_ibc_FF.spef``                  the same parasitics as the SS file
 ``epazote_ibc_func.sdc``                 standalone constraints of the functional mode
 ``epazote_ibc_shift.sdc``                standalone constraints of the scan shift mode
+``epazote_ibc_scan.def``                 scan chains, each chain's flops in shift order
 =======================================  ======================================================================
 
 In the abstract the M8 straps are pins beside the M9 ones, and the vias up to M8 and M9 are left out, so that M8
@@ -336,6 +337,55 @@ driving cells name no library, so the files serve either corner.
      - Read into a fresh session with no warning, error or script line, with the same clocks and, within
        0.01 ps, the same worst setup and hold slack at every port as the project's constraints.
      - pass in both modes, 2 clocks and 513 ports
+
+Scan chains
+~~~~~~~~~~~
+
+``epazote_ibc_scan.def`` describes the 16 chains as the SCANCHAINS section of a DEF 5.8 file. It is traced from
+the final database, each chain from its scan output back to its scan input, and it holds no components, nets or
+geometry. It is therefore read together with the final DEF or the hand-off netlist of the same layout. The order
+of the flops changes when the chains are stitched again, so a description fits only the netlist that it was
+written with.
+
+Each chain is named ``scan_n`` and is given by four statements.
+
+=================  ===========================================================================================
+statement          content
+=================  ===========================================================================================
+``+ PARTITION``    the clock port of the chain's flops, ``clk`` for chains 0 to 14 and ``ring_clk`` for 15
+``+ START PIN``    ``scan_in[n]``
+``+ ORDERED``      every flop of the chain in shift order, the one nearest ``scan_in[n]`` first, each as
+                   ``NAME ( IN SI ) ( OUT QN )``
+``+ STOP PIN``     ``scan_out[n]``
+=================  ===========================================================================================
+
+Instance names are written as in the final DEF, with the brackets inside a name escaped. The flop
+``u_window.write_word\[1\]$_DFFE_PP_`` of the file is ``\u_window.write_word[1]$_DFFE_PP_`` in the Verilog
+netlist. Buffers, hold buffers and inverters between the flops are not listed, since they hold no bit. They are
+in the netlist only.
+
+A table of the chains stands in comments ahead of the section, where a DEF reader passes over it. Its columns are
+the chain, the partition, the number of flops, the number of inverting cells from ``scan_in[n]`` to
+``scan_out[n]`` and the parity of that number. Every flop counts as an inverting cell because the scan flops have
+only the QN output, and so does every inverter on the path. Parity 1 means that ``scan_out[n]`` gives the
+complement of the bit that was shifted in.
+
+``make handoff`` checks the file against the hand-off netlist, in which it traces every chain again from
+``scan_out[n]`` through buffers, hold buffers and inverters to each flop's SI and on to a scan input. The clock of
+every flop is traced through the clock buffers and clock gates to a port. The check requires the same chains with
+the same start and stop pins, the partition equal to the clock of every flop, the same flops in the same order, and
+the table's length, inversion count and parity equal to those of the netlist. It prints one line for each chain,
+and for a chain that differs it names the first flop position at which the two disagree. A line or statement that
+it cannot read fails the check.
+
+The check passed on the final layouts of both releases.
+
+=======  ======  ======  =========================================
+release  chains  flops   result
+=======  ======  ======  =========================================
+1.0      16      10,811  pass
+1.1      16      10,811  pass, with the same file as release 1.0
+=======  ======  ======  =========================================
 
 Release 1.1
 -----------
