@@ -387,6 +387,34 @@ derate of the shared trunk as well, which no path pays, and pairs sinks that no 
 information only. On the release layout the worst pair is 51.7 ps at SS and 31.6 ps at FF, against 28.1 ps within
 one analysis and 71.8 ps latest late against earliest early (run R15).
 
+Timing margins of the layout stages
+-----------------------------------
+
+The ECO stage and the recoveries after it judge slack in the layout tool, on its own extraction of the routed
+wires. Sign-off extracts the same wires with another extractor and the same rules. The layout tool gives them 7.4%
+more capacitance in total, about 24% more on nets under 1 um and 4% more on nets over 50 um, so its reading departs
+from sign-off's by the make-up of the path. Deep logic on short nets reads up to 25 ps low in setup, while paths on
+long nets or macro pins can read high, by up to 12 ps in setup at SS and 21 ps in hold at FF. A stage that takes
+slack away must therefore keep a margin in the layout tool's timing, so that sign-off still passes.
+
+Each margin is the largest optimism seen, that is the layout tool's slack less sign-off's at the same endpoint,
+rounded up to a whole ps, plus 3 ps. The 3 ps is twice the largest optimism of the layout tool's timer on
+sign-off's own parasitics (1.4 ps), rounded up, and stands for wiring that the measured layout does not have. The
+optimism was measured on release 1.1's final layout (run R20, on the sign-off run R19).
+
+=====  ======  ==================================================  ==============  ======
+check  corner  endpoints compared                                  worst optimism  margin
+=====  ======  ==================================================  ==============  ======
+setup  SS      the 100 worst of each path class and every          +11.6 ps        15 ps
+               endpoint within 50 ps, functional mode
+hold   FF      the same, and the worst hold path through each      +8.0 ps         11 ps
+               hold cell, functional and shift modes
+=====  ======  ==================================================  ==============  ======
+
+The setup margin binds a Vt swap or a downsizing, and the hold margin the removal of hold cells. A recovery must
+not take the layout tool's slack of an endpoint below the margin, and must leave an endpoint that is already below
+it no worse.
+
 Power
 -----
 

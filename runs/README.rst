@@ -37,10 +37,16 @@ R15  skew reading,       ab57dd5    -       -       -        -         -    -   
 R16  hold cell census,   ab57dd5    -       -       -        -         -    -         -       ``hold_cells.rst``
      release layout
 R17  duplicate-seed      86d0ba8    +19.9   0       +12.3    0         0    12,064    71,600  ``eco_duplicates.rst``
-     ECO, whole sign-off
+     ECO, whole
+     sign-off
 R18  make signoff of     9a990ad    +19.9   0       +12.3    0         0    12,064    71,600  ``release_1_1.rst``
      both releases,
      handoff, release
+R19  power baseline,     70184f9    +19.9   0       +12.3    -         -    12,064    -       ``power_baseline.rst``
+     release 1.1
+R20  timing              70184f9    +19.9   0       +12.3    -         -    -         -       ``correlation.rst``
+     correlation,
+     release 1.1
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
