@@ -82,7 +82,7 @@ that moved.
 What went unchecked
 -------------------
 
-The sign-off command's notes are those of release 1.0: the RTL comparison rests on random cycles for 628 of 34,937
-points, the DRC deck ran on 114 of 570 windows, and power, drop and the macro paths rest on the typical-only SRAM
-views. No chip-level tool read the views. A reconstruction write to the rows of a block with two equal seeds
+The sign-off command's notes are of the same kinds as release 1.0's. The RTL comparison rests on random cycles for
+628 of 34,937 points on this layout, where release 1.0's layout gives 722 (``release.rst``), the DRC deck ran on 114
+of 570 windows, and power, drop and the macro paths rest on the typical-only SRAM views. No chip-level tool read the views. A reconstruction write to the rows of a block with two equal seeds
 (review finding CR-2) is not in any run.
