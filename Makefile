@@ -6,13 +6,20 @@ THREADS ?= 8
 SDC := constraints/$(TOP).sdc
 
 # ECO=1 builds and checks release 1.1, the duplicate-seed ECO on release 1.0's final database, from a patched copy of
-# the sources under its own build folder. Release 1.0's rules stay as they were.
+# the sources under its own build folder. ECO=2 builds release 1.2, the power and area recovery on release 1.1's
+# final database, from the same sources and netlist. Release 1.0's rules stay as they were.
 ECO ?= 0
 RELEASE_BUILD := build/$(TOP)
+DUPLICATES_BUILD := build/$(TOP)_eco
 ifeq ($(ECO),1)
-BUILD ?= build/$(TOP)_eco
+BUILD ?= $(DUPLICATES_BUILD)
 SOURCE := $(BUILD)/src/
 CONFIG := $(TOP)_eco
+DESIGN_JSON := eco/design.json
+else ifeq ($(ECO),2)
+BUILD ?= build/$(TOP)_power
+SOURCE := $(DUPLICATES_BUILD)/src/
+CONFIG := $(TOP)_power
 DESIGN_JSON := eco/design.json
 else
 BUILD ?= $(RELEASE_BUILD)
@@ -27,7 +34,11 @@ include $(sort $(wildcard tools/*.mk))
 
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC))
+ifeq ($(ECO),2)
+export NETLIST := $(abspath $(DUPLICATES_BUILD))/synth/$(TOP).v
+else
 export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
+endif
 
 FLOW_COMMON := flow/setup.tcl $(SDC)
 FLOORPLAN_FILES := flow/floorplan.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
@@ -65,7 +76,7 @@ synth: $(NETLIST)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 
-ifneq ($(ECO),1)
+ifeq ($(ECO),0)
 # floorplan, pins, power grid and scan flops
 $(BUILD)/floorplan.sum: $(BUILD)/synth.sum FORCE
 	$(call content_sum,$< $(FLOW_COMMON) $(FLOORPLAN_FILES),$(LAYOUT_VERSION))
@@ -113,7 +124,7 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/5_route.odb
 
 eco: $(BUILD)/6_final.odb
 
-else
+else ifeq ($(ECO),1)
 # the patched copy of the sources
 PATCH := eco/drop_duplicates.patch
 PATCHED_FROM := $(sort $(shell find rtl model tb tests doc -type f -not -name '*.pyc')) design.json
@@ -151,6 +162,53 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(NETLIST)
 	@grep "^eco:" $(BUILD)/eco.log
 
 eco: $(BUILD)/6_final.odb
+
+else
+# release 1.1's final database and its sources, which the recovery starts from
+.PHONY: source duplicates-database
+$(SOURCE).applied: source
+source:
+	$(MAKE) --no-print-directory ECO=1 source
+duplicates-database:
+	$(MAKE) --no-print-directory ECO=1 eco
+
+# Recovery stages on that database, each saving its own. A stage runs again when its sum changes, and the sums
+# chain, so a changed stage takes every later one with it.
+RECOVER_SETUP_MARGIN ?= 5
+RECOVER_HOLD_MARGIN ?= 4
+RECOVER_STAGES := scan hold vt size
+RECOVER_COMMON := eco/recover_common.tcl eco/open_extract.tcl $(FLOW_COMMON)
+
+$(BUILD)/recover_start.sum: duplicates-database FORCE
+	$(call content_sum,$(DUPLICATES_BUILD)/6_final.def $(RECOVER_COMMON),$(LAYOUT_VERSION) $(RECOVER_SETUP_MARGIN) \
+		$(RECOVER_HOLD_MARGIN))
+
+define recover_stage
+$$(BUILD)/recover_$(1).sum: $$(BUILD)/recover_$(2).sum FORCE
+	$$(call content_sum,$$< eco/recover_$(1).tcl,)
+
+$$(BUILD)/7_$(1).odb: $$(BUILD)/recover_$(1).sum $(3)
+	STAGE_INPUT=$$(abspath $(3)) STAGE_OUTPUT=$$(BUILD_DIR)/7_$(1) RECOVER_SETUP_MARGIN=$$(RECOVER_SETUP_MARGIN) \
+		RECOVER_HOLD_MARGIN=$$(RECOVER_HOLD_MARGIN) $$(LAYOUT_RUN) -log $$(BUILD)/recover_$(1).log \
+		eco/recover_$(1).tcl > /dev/null || { rm -f $$@; tail -20 $$(BUILD)/recover_$(1).log; exit 1; }
+	@grep -E "^recover $(1): [a-z]" $$(BUILD)/recover_$(1).log
+
+recover-$(1): $$(BUILD)/7_$(1).odb
+endef
+$(eval $(call recover_stage,scan,start,$(DUPLICATES_BUILD)/6_final.odb))
+$(eval $(call recover_stage,hold,scan,$(BUILD)/7_scan.odb))
+$(eval $(call recover_stage,vt,hold,$(BUILD)/7_hold.odb))
+$(eval $(call recover_stage,size,vt,$(BUILD)/7_vt.odb))
+
+$(BUILD)/eco.sum: $(BUILD)/recover_size.sum
+	$(call content_sum,$<,)
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/7_size.odb
+	cp $(BUILD)/7_size.odb $@
+	cp $(BUILD)/7_size.def $(BUILD)/6_final.def
+	cp $(BUILD)/reports/recover_drc.rpt $(BUILD)/reports/eco_drc.rpt
+
+eco: $(BUILD)/6_final.odb
 endif
 
 # layout
@@ -163,7 +221,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sum $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 # checks
-ifneq ($(ECO),1)
+ifeq ($(ECO),0)
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
@@ -175,14 +233,27 @@ else
 check-floorplan: $(BUILD)/6_final.odb
 	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/6_final.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
+ifeq ($(ECO),1)
 CHECK_LOGS := eco.log
+else
+CHECK_LOGS := $(foreach stage,$(RECOVER_STAGES),recover_$(stage).log)
+endif
 endif
 
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
 
-check-route: $(BUILD)/6_final.odb
-	CHECK_LOGS="$(CHECK_LOGS)" $(LAYOUT_RUN) flow/check_route.tcl > $(BUILD)/check_route.log 2>&1 || { grep -E "pass|FAIL|rror" $(BUILD)/check_route.log; exit 1; }
+# Release 1.2 is timed on the open extractor's parasitics, as its recovery stages judged it.
+ifeq ($(ECO),2)
+CHECK_SPEF := $(BUILD_DIR)/6_final.spef
+$(CHECK_SPEF): $(BUILD)/6_final.odb eco/open_extract.tcl
+	OPEN_EXTRACT_DEF=$(BUILD_DIR)/6_final.def OPEN_EXTRACT_SPEF=$@ openroad -no_splash -exit eco/open_extract.tcl \
+		> $(BUILD)/open_extract.log 2>&1 || { rm -f $@; tail -5 $(BUILD)/open_extract.log; exit 1; }
+CHECK_ROUTE_ENV := CHECK_SPEF=$(CHECK_SPEF)
+endif
+
+check-route: $(BUILD)/6_final.odb $(CHECK_SPEF)
+	$(CHECK_ROUTE_ENV) CHECK_LOGS="$(CHECK_LOGS)" $(LAYOUT_RUN) flow/check_route.tcl > $(BUILD)/check_route.log 2>&1 || { grep -E "pass|FAIL|rror" $(BUILD)/check_route.log; exit 1; }
 	@grep -E "^[a-z-]+ +(pass|FAIL)|check:" $(BUILD)/check_route.log
 	@! grep -E "STA-0366|STA-0567" $(BUILD)/check_route.log
 
@@ -214,6 +285,13 @@ stall-paths: $(BUILD)/6_final.odb
 		|| { grep -E "^u_stall|^cause|^stall|rror" $(BUILD)/stall_paths.log; exit 1; }
 	@grep -E "^u_stall|^cause|^stall" $(BUILD)/stall_paths.log
 	@grep -qE "^stall paths: .* 0 endpoints with negative slack" $(BUILD)/stall_paths.log
+
+# release 1.2's bounds from release 1.1's layout (run R19): half of its 5,682 hold cells, and 70% of its 1,688.7 uW
+# of standard-cell leakage at SS 100 C
+ifeq ($(ECO),2)
+HOLD_CELLS_MAX ?= 2841
+LEAKAGE_MAX_UW ?= 1182.0
+endif
 
 .PHONY: hold-cells
 # where the hold cells sit and what they serve, at FF in both modes, each mode in a session of its own
@@ -273,18 +351,27 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-# Release 1.1's list takes the ECO through routing, the routed-layout checks and its equivalence proof.
-ifneq ($(ECO),1)
+# Release 1.1's list takes the ECO through routing, the routed-layout checks and its equivalence proof, and ends
+# with release 1.2's list. Release 1.2 has release 1.1's sources, netlist and bench, so its list starts at its lock.
+ifeq ($(ECO),0)
 CI_STEPS := function unit bench-assert gds check-floorplan check-route signoff-early equivalence xcheck eco-ci
+else ifeq ($(ECO),1)
+CI_STEPS := function bench-assert gds check-floorplan check-route equivalence xcheck power-ci
 else
-CI_STEPS := function bench-assert gds check-floorplan check-route equivalence xcheck
+CI_STEPS := lock gds check-floorplan check-route hold-cells leakage equivalence
 endif
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
-.PHONY: eco-ci eco-signoff
+.PHONY: eco-ci eco-signoff power-ci power-signoff lock
 eco-ci:
 	$(MAKE) --no-print-directory ECO=1 ci
+
+power-ci:
+	$(MAKE) --no-print-directory ECO=2 ci
+
+lock:
+	signoff run signoff/$(CONFIG).toml --only lock --out build/signoff/lock_$(CONFIG)
 
 # the sign-off command, which reads the layout from the build folder that [files] names
 signoff-run: $(BUILD)/6_final.gds
@@ -293,18 +380,24 @@ signoff-run: $(BUILD)/6_final.gds
 
 # the whole sign-off of the final layout, with every check of the project's own
 # Release 1.0's list ends with the whole list of the ECO, on its own layout and configuration.
-ifneq ($(ECO),1)
+ifeq ($(ECO),0)
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xcheck equivalence unit bench-assert \
 	picture signoff-run paths eco-signoff
-else
+else ifeq ($(ECO),1)
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xcheck equivalence bench-assert \
-	picture signoff-run paths
+	picture signoff-run paths power-signoff
+else
+SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hold-cells leakage xcheck equivalence \
+	bench-assert picture signoff-run paths
 endif
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 eco-signoff:
 	$(MAKE) --no-print-directory ECO=1 signoff
+
+power-signoff:
+	$(MAKE) --no-print-directory ECO=2 signoff
 
 # per-class path table, pictures for runs/ and the congestion hotspot
 # FINAL_DEF is the database of the ECO stage, SIGNOFF_OUT the folder of the last `signoff run` (parasitics/SS.spef

@@ -390,30 +390,35 @@ one analysis and 71.8 ps latest late against earliest early (run R15).
 Timing margins of the layout stages
 -----------------------------------
 
-The ECO stage and the recoveries after it judge slack in the layout tool, on its own extraction of the routed
-wires. Sign-off extracts the same wires with another extractor and the same rules. The layout tool gives them 7.4%
-more capacitance in total, about 24% more on nets under 1 um and 4% more on nets over 50 um, so its reading departs
-from sign-off's by the make-up of the path. Deep logic on short nets reads up to 25 ps low in setup, while paths on
-long nets or macro pins can read high, by up to 12 ps in setup at SS and 21 ps in hold at FF. A stage that takes
-slack away must therefore keep a margin in the layout tool's timing, so that sign-off still passes.
+The ECO stage of release 1.0 and the functional ECO of release 1.1 judge slack in the layout tool, on its own
+extraction of the routed wires. Sign-off extracts the same wires with the open extractor and the same rules. The
+layout tool gives them 7.4% more capacitance in total, about 24% more on nets under 1 um and 4% more on nets over
+50 um, so its reading departs from sign-off's by the make-up of the path. Deep logic on short nets reads up to 25 ps
+low in setup, while paths on long nets or macro pins read high, by up to 12 ps in setup at SS and 21 ps in hold at
+FF (run R20, on release 1.1's final layout and its sign-off run R19). No option of the layout tool's extraction
+closes the gap.
 
-Each margin is the largest optimism seen, that is the layout tool's slack less sign-off's at the same endpoint,
-rounded up to a whole ps, plus 3 ps. The 3 ps is twice the largest optimism of the layout tool's timer on
-sign-off's own parasitics (1.4 ps), rounded up, and stands for wiring that the measured layout does not have. The
-optimism was measured on release 1.1's final layout (run R20, on the sign-off run R19).
+The recovery of release 1.2 therefore times each stage on parasitics from the open extractor, written from the
+stage's own layout, and keeps its margins in that timing. Each margin is the largest optimism seen on those
+parasitics, that is the layout tool's slack less sign-off's at the same endpoint, rounded up to a whole ps, plus
+3 ps for wiring that the measured layout does not have.
 
-=====  ======  ==================================================  ==============  ======
-check  corner  endpoints compared                                  worst optimism  margin
-=====  ======  ==================================================  ==============  ======
-setup  SS      the 100 worst of each path class and every          +11.6 ps        15 ps
+=====  ======  ==================================================  ==========  ==========  ======
+check  corner  endpoints compared                                  optimism,   optimism,   margin
+                                                                   own         open
+                                                                   parasitics  parasitics
+=====  ======  ==================================================  ==========  ==========  ======
+setup  SS      the 100 worst of each path class and every          +11.6 ps    +1.4 ps     5 ps
                endpoint within 50 ps, functional mode
-hold   FF      the same, and the worst hold path through each      +8.0 ps         11 ps
+hold   FF      the same, and the worst hold path through each      +8.0 ps     +0.7 ps     4 ps
                hold cell, functional and shift modes
-=====  ======  ==================================================  ==============  ======
+=====  ======  ==================================================  ==========  ==========  ======
 
-The setup margin binds a Vt swap or a downsizing, and the hold margin the removal of hold cells. A recovery must
-not take the layout tool's slack of an endpoint below the margin, and must leave an endpoint that is already below
-it no worse.
+The setup margin binds a threshold swap or a downsizing, and the hold margin the removal of hold cells. A recovery
+must not take the slack of an endpoint below the margin, and must leave an endpoint that is already below it no
+worse. On the layout tool's own parasitics the margins would be 15 ps and 11 ps. The ECO stages of releases 1.0 and
+1.1 keep their 5 ps margins on the layout tool's own extraction, since a change would rebuild those frozen
+layouts; both passed sign-off with those margins.
 
 Power
 -----

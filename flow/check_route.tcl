@@ -135,8 +135,16 @@ foreach log $logs {
 }
 verdict sdc-matches [expr {$unmatched == 0}] "$unmatched constraints that match nothing"
 
-# slack at both corners on the extracted wires
-extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
+# slack at both corners on the extracted wires, or on the parasitics of CHECK_SPEF where a release times its layout
+# on the open extractor's
+if {[info exists ::env(CHECK_SPEF)]} {
+    if {![file isfile $::env(CHECK_SPEF)] || [file size $::env(CHECK_SPEF)] == 0} {
+        error "check: $::env(CHECK_SPEF) is missing or empty"
+    }
+    read_spef $::env(CHECK_SPEF)
+} else {
+    extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
+}
 report_worst_slack -max > $reports/check_slack.rpt
 report_worst_slack -min >> $reports/check_slack.rpt
 set handle [open $reports/check_slack.rpt]
