@@ -168,9 +168,9 @@ else
 .PHONY: source duplicates-database
 $(SOURCE).applied: source
 source:
-	$(MAKE) --no-print-directory ECO=1 source
+	$(MAKE) --no-print-directory ECO=1 BUILD=$(DUPLICATES_BUILD) source
 duplicates-database:
-	$(MAKE) --no-print-directory ECO=1 eco
+	$(MAKE) --no-print-directory ECO=1 BUILD=$(DUPLICATES_BUILD) eco
 
 # Recovery stages on that database, each saving its own. A stage runs again when its sum changes, and the sums
 # chain, so a changed stage takes every later one with it.

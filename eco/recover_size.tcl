@@ -92,7 +92,11 @@ foreach inst [$block getInsts] {
         }
     }
     if {$clocked} continue
-    lappend candidates [list $inst [setup_slack $inst]]
+    # A cell without a timed path, such as one that case analysis holds constant in both modes, stays: the layout
+    # tool checks no slew there, while sign-off does.
+    set slack [setup_slack $inst]
+    if {$slack >= 1e8} continue
+    lappend candidates [list $inst $slack]
 }
 set candidates [lsort -real -decreasing -index 1 $candidates]
 puts "recover size: [llength $candidates] cells with a smaller size"
@@ -202,7 +206,29 @@ foreach floor {60 40 25 15} {
     }
     puts "recover size: floor $floor ps, $round resized, [dict size $resized] kept in all, $returned given back so far"
 }
-puts "recover size: limit offenders $limits_before before, [llength [limit_offenders]] after"
+# The layout tool's slews run a few ps below sign-off's, which found a load of a downsized inverter 4 ps over the
+# 320 ps limit at SS. A resized cell whose loads see more than 300 ps gets its size back.
+proc slew_offenders {names} {
+    set offenders {}
+    foreach name $names {
+        set output [output_pin [$::block findInst $name]]
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {[string is double -strict $slew] && $slew > 300.0} {
+                lappend offenders $name
+                break
+            }
+        }
+    }
+    return $offenders
+}
+set slewed [slew_offenders [dict keys $resized]]
+foreach name $slewed {
+    restore $name
+}
+puts "recover size: limit offenders $limits_before before, [llength [limit_offenders]] after,\
+    [llength $slewed] cells given back for slews over 300 ps"
 stage_done sizing
 report_scenes sized
 
@@ -230,7 +256,28 @@ for {set round 1} {$round <= 3} {incr round} {
         if {[dict size $names]} break
     }
     puts "recover size: routed round $round, [dict size $names] cells given back"
-    if {![dict size $names]} break
+    if {![dict size $names]} {
+        # The router also moves wires of nets beside the ones it routes again, which can slow a path with no resized
+        # cell on it. Such a path takes SLVT back on its LVT cells, which needs no routing.
+        set faster 0
+        foreach path [paths_below] {
+            foreach name [path_cells $path] {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || [dict exists $constant $name]} continue
+                set output [output_pin $inst]
+                if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} continue
+                set master [[$inst getMaster] getName]
+                set swap [regsub {_L$} $master {_SL}]
+                if {$swap ne $master && [$db findMaster $swap] ne "NULL"} {
+                    replace_cell $name $swap
+                    incr faster
+                }
+            }
+        }
+        puts "recover size: routed round $round, $faster cells on late paths back to SLVT"
+        if {!$faster} break
+        continue
+    }
     open_edits
     foreach name [dict keys $names] {
         restore $name

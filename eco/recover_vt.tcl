@@ -43,7 +43,11 @@ foreach inst [$block getInsts] {
     set pin [output_pin $inst]
     if {$pin eq "" || [[[$inst findITerm [lindex [split $pin /] end]] getNet] getSigType] eq "CLOCK"} continue
     if {[string match ICG* $master]} continue
-    lappend candidates [list $inst [setup_slack $pin]]
+    # A cell without a timed path, such as one that case analysis holds constant in both modes, stays: the layout
+    # tool checks no slew there, while sign-off does.
+    set slack [setup_slack $pin]
+    if {$slack >= 1e8} continue
+    lappend candidates [list $inst $slack]
 }
 set candidates [lsort -real -decreasing -index 1 $candidates]
 puts "recover vt: [llength $candidates] SLVT cells off the clock network and the constant trees"
@@ -129,6 +133,26 @@ foreach floor {60 40 25 15} {
     }
     puts "recover vt: floor $floor ps, $round swapped, [dict size $swapped] kept in all, $returned given back so far"
 }
+# The layout tool's slews run a few ps below sign-off's. A swapped cell whose loads see more than 300 ps, against
+# the 320 ps limit at SS, goes back to SLVT.
+set slewed 0
+dict for {name inst} $swapped {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+            if {[string is double -strict $slew] && $slew > 300.0} {
+                swap $inst [slvt_of [[$inst getMaster] getName]]
+                dict unset swapped $name
+                incr slewed
+                break
+            }
+        }
+        break
+    }
+}
+puts "recover vt: $slewed swaps given back for slews over 300 ps"
 stage_done swap
 puts "recover vt: after [vt_counts]"
 
