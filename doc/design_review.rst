@@ -314,3 +314,80 @@ mode changes.
        them from there. The RTL is unchanged. Measured on the schedule's own time base, both workloads now equal
        the estimate.
      - ``texture`` and ``workload`` FIGURE lines against the case generator's estimate (run R17)
+
+Review of the power and area recovery
+-------------------------------------
+
+Release 1.2 recovers power and area on release 1.1's layout by a scripted ECO in four stages: the scan chains
+stitched again in the clock tree's order, hold cells removed and put back where the margin needs them, SLVT cells
+swapped to LVT and cells downsized where setup slack allows. The change was reviewed by a reviewer who had only the
+requirements, the statement of the change and the change itself (the stage scripts, the extraction script, the
+sign-off configuration, the build rules and the margins of the specification), working cases through it on the
+databases of the stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - The scan stage also removes 280 cells of release 1.1 that are not hold cells (249 ``rebuffer`` cells, 28
+       synthesized inverters and three slew buffers), which the old scan links left without loads. The frozen
+       table excepted only ``hold*``, so the placement item would fail.
+     - serious
+     - The scan stage writes the names of the cells it removes, and the frozen table excepts exactly those, with
+       the reason.
+     - ``frozen`` of the sign-off run R25
+   * - PR-2
+     - The new chain ends change the polarity of chains 5, 6, 7 and 13. A tester that kept release 1.1's
+       polarity would read every bit of these chains inverted.
+     - moderate
+     - The polarity of each chain is stated in the hand-off's scan description, which is checked against the
+       netlist, and the integration notes give the chains whose polarity changed.
+     - ``make ECO=2 handoff``, ``make ECO=2 scan-shift`` (run R25)
+   * - PR-3
+     - The cells of the ``scan_en`` tree are constant in both sign-off modes, so the layout tool's limit checks
+       pass over their nets while sign-off's slew check does not. The downsizing of a trial took an INVx8 with 32
+       loads to INVx1 and gave 238 scan enable pins over the 320 ps slew limit at SS (worst 532 ps). The tree's
+       clock inverters were not yet excluded.
+     - moderate
+     - Buffers and inverters of the ``scan_en`` and ``test_mode`` trees, clock inverters and buffers included,
+       keep their threshold and size.
+     - ``electrical`` of the sign-off runs R21 and R24 (failing) and R25
+   * - PR-4
+     - No stage held its own margins after routing. In a trial the downsizing left 4.4 ps of setup against a 5 ps
+       margin once its nets were routed, and in the second chain run 2.7 ps after three routed rounds.
+     - moderate
+     - The downsizing keeps 5 ps more than the margin before routing, gives back the resized cells of any path
+       below the margin after routing, and every stage stops with an error when its final worst slack is below its
+       margin or below its start.
+     - stage logs of runs R22 and R23 (failing) and R25
+   * - PR-5
+     - The downsizing also shrank input port buffers (62 in a trial, such as ``input101`` of ``rec_data[63]`` from
+       BUFx4 to BUFx2), which moves port timing without saying so.
+     - minor
+     - Cells on port nets keep their size.
+     - run R25, port slacks in the integration notes
+   * - PR-6
+     - The extraction script that every stage times with was in no content sum, so a change to it would rebuild
+       nothing.
+     - minor
+     - It is in the recovery's start sum.
+     - ``Makefile``
+   * - PR-7
+     - ``make hold-cells`` counts and classes the hold cells on the layout tool's own extraction at a 5 ps margin,
+       while the recovery keeps 4 ps on the open extractor's parasitics.
+     - minor
+     - None in the count, which does not depend on timing. The census's removal estimate is stated as being on the
+       layout tool's extraction in the record.
+     - record of run R25
+   * - PR-8
+     - The hold cells behind the input ports (1,170) were left to the hold stage without a look at their cause.
+     - minor
+     - The cause was measured on the layout: the reference register's own early and late clock spread (27.7 ps at
+       FF), not late port registers. No change within the frozen clock tree removes it.
+     - record of run R25

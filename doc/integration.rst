@@ -442,6 +442,56 @@ With release 1.0's RTL the duplicate workload takes 645.7 cycles per block. The 
 cycles out of the span, as the slot schedule does, and equal the case generator's estimate from the
 specification's schedule.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with its power and area recovered by a layout ECO on release 1.1's final database. The
+RTL, the netlist's function, the ports, pins, outline and clock tree are unchanged. The scan chains are stitched
+again in the clock tree's order, 5,682 hold cells become 1,755, 11,961 SLVT cells become LVT and 7,754 cells take a
+smaller size of their family (run R25, record ``runs/recovery.rst``).
+
+==============================  ===============  ===============
+figure                          release 1.1      release 1.2
+==============================  ===============  ===============
+power, TT, sustained workload   162.90 mW        159.51 mW
+standard cells                  61.74 mW         58.36 mW
+leakage, TT                     2.429 mW         2.313 mW
+standard-cell leakage, SS 100C  1,688.7 uW       1,009.6 uW
+cell area                       12,064.2 um2     11,515.5 um2
+static drop, VDD and VSS        1.94%, 2.19%     1.94%, 2.18%
+==============================  ===============  ===============
+
+The macro power in these figures is the specification's estimate for static drop, and the standard-cell leakage at
+SS comes from ``make leakage`` with the libraries' tables under the constraints' case analysis.
+
+Port timing moved, since the swaps and sizes spent slack near the ports. The worst slack of each port group that
+moved by 5 ps or more, with port delays at 0 as in the view check, each view timed on its own layout:
+
+=====================  ======  ==========  ==========
+port                   corner  release     release
+                               1.1         1.2
+=====================  ======  ==========  ==========
+``src_ready`` setup    SS      +83.5 ps    +60.2 ps
+``seed_ready`` setup   SS      +120.4 ps   +87.8 ps
+``md_valid`` setup     SS      +214.9 ps   +205.5 ps
+``md_data`` setup      SS      +225.7 ps   +238.7 ps
+``scan_out`` setup     SS      +160.3 ps   +100.9 ps
+``rec_ptr`` setup      SS      +754.5 ps   +677.6 ps
+``rec_data`` hold      SS      -201.6 ps   -215.4 ps
+``src_data`` hold      SS      -204.7 ps   -224.2 ps
+``src_data`` hold      FF      -148.2 ps   -158.9 ps
+``rec_data`` hold      FF      -145.5 ps   -156.4 ps
+``ring_in_data`` hold  SS      -16.7 ps    -25.0 ps
+=====================  ======  ==========  ==========
+
+The negative hold figures are those of an input with no outside delay, and the budgets of the specification still
+hold at every port in sign-off. The other groups moved by less, and the timing views agree with the block within
+1.69 ps at SS and 0.62 ps at FF.
+
+The chains keep their flops, lengths and ports, and their order is new. The hand-off's scan description gives each
+chain's flops in shift order and its polarity, and must replace release 1.1's. Chains 5, 6 and 13 now shift in
+phase and chain 7 inverts, so that chains 0, 5, 6, 13 and 15 are in phase and the others invert.
+
 Not checked
 -----------
 

@@ -47,8 +47,19 @@ R19  power baseline,     70184f9    +19.9   0       +12.3    -         -    12,0
 R20  timing              70184f9    +19.9   0       +12.3    -         -    -         -       ``correlation.rst``
      correlation,
      release 1.1
+R21  trial of stages     -          +4.4    0       +3.5     -         0    11,700    -       ``recovery.rst``
+     b to d, partial
+     sign-off
+R22  first chain of      -          -0.3    -       +7.4     -         0    11,641    -       ``recovery.rst``
+     four stages
+R23  second chain        -          +2.7    -       +7.9     -         0    11,507    -       ``recovery.rst``
+R24  fourth chain,       -          +6.5    0       +8.5     -         0    11,514    71,600  ``recovery.rst``
+     whole sign-off
+R25  final chain,        bdf3cd1    +5.8    0       +7.5     -         0    11,516    71,600  ``recovery.rst``
+     whole sign-off,
+     record
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
 (from R8 before), and later runs are held to its figures. Its rows named ``epazote_ibc_eco`` are those of the ECO
-configuration, from run R17.
+configuration, from run R17, and those named ``epazote_ibc_power`` release 1.2's, from run R25.

@@ -57,3 +57,38 @@ epazote_ibc_eco,setup_slack_ns,0.019937
 epazote_ibc_eco,synth_cells,71600
 epazote_ibc_eco,timed_endpoints,48176
 epazote_ibc_eco,wire_length_um,768912
+epazote_ibc_power,bench_blocks_16x16,124
+epazote_ibc_power,bench_blocks_8x8,122
+epazote_ibc_power,bench_blocks_per_second,2.21398e+06
+epazote_ibc_power,bench_cycles,163192
+epazote_ibc_power,bench_cycles_per_block,637.1
+epazote_ibc_power,bench_cycles_per_block_16x16,1121.2
+epazote_ibc_power,bench_cycles_per_block_8x8,145
+epazote_ibc_power,bench_duplicates_blocks_16x16,123
+epazote_ibc_power,bench_duplicates_blocks_8x8,117
+epazote_ibc_power,bench_duplicates_blocks_per_second,2.61246e+06
+epazote_ibc_power,bench_duplicates_cycles_per_block,539.9
+epazote_ibc_power,bench_duplicates_cycles_per_block_16x16,974.6
+epazote_ibc_power,bench_duplicates_cycles_per_block_8x8,82.9
+epazote_ibc_power,bench_duplicates_lane_occupancy_pct,84.3
+epazote_ibc_power,bench_duplicates_schedule_cycles_per_block,534.3
+epazote_ibc_power,bench_duplicates_stall_share_pct,1.04
+epazote_ibc_power,bench_lane_occupancy_pct,94.1
+epazote_ibc_power,bench_schedule_cycles_per_block,630
+epazote_ibc_power,bench_stall_cycles,1728
+epazote_ibc_power,bench_stall_share_pct,1.1
+epazote_ibc_power,bench_turnaround_cycles,14
+epazote_ibc_power,cell_area_um2,11515.5
+epazote_ibc_power,core_area_um2,53458.4
+epazote_ibc_power,die_area_um2,55532.3
+epazote_ibc_power,excepted_endpoints,2612
+epazote_ibc_power,exceptions,12
+epazote_ibc_power,hold_slack_ns,0.007544
+epazote_ibc_power,max_delays_ns,10.709
+epazote_ibc_power,period_ns,0.709
+epazote_ibc_power,power_mw,159.511
+epazote_ibc_power,setup_slack_ns,0.005792
+epazote_ibc_power,standard_cell_power_mw,58.3556
+epazote_ibc_power,synth_cells,71600
+epazote_ibc_power,timed_endpoints,48176
+epazote_ibc_power,wire_length_um,764583
