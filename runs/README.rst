@@ -58,6 +58,9 @@ R24  fourth chain,       -          +6.5    0       +8.5     -         0    11,5
 R25  final chain,        bdf3cd1    +5.8    0       +7.5     -         0    11,516    71,600  ``recovery.rst``
      whole sign-off,
      record
+R26  make signoff of     8ab7018    +5.8    0       +7.5     -         0    11,516    71,600  ``release_1_2.rst``
+     three releases,
+     release
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5

@@ -32,6 +32,13 @@ FF), stall paths (worst +6.9 ps on the layout tool's own extraction), scan shift
 the four-state check, the equivalence proof (43 s), the picture (``runs/layout_power.png``) and the path table.
 ``make ECO=2 handoff`` wrote and checked every view with the scan description.
 
+The scan shift was seen to fail on a copy of release 1.2's netlist in which the scan input of one flop of chain 1
+(``g_lane[3].u_lane.accumulators[713]``) was tied low by hand, with ``tests/scan/run_scan_shift.sh`` on the
+copy::
+
+    chain  1   701 flops  inverting   765 bits checked  376 wrong
+    SCAN FAIL: 1 chains
+
 Stages
 ------
 
