@@ -8,14 +8,28 @@ SDC := constraints/$(TOP).sdc
 # ECO=1 builds and checks release 1.1, the duplicate-seed ECO on release 1.0's final database, from a patched copy of
 # the sources under its own build folder. ECO=2 builds release 1.2, the power and area recovery on release 1.1's
 # final database, from the same sources and netlist. Release 1.0's rules stay as they were.
+# GRADE=fast builds the 1.55 GHz grade, a new implementation from release 1.1's sources with the grade's own change
+# applied on top, through every stage of the flow from synthesis, in its own build folder and at a 645 ps period.
 ECO ?= 0
+GRADE ?=
 RELEASE_BUILD := build/$(TOP)
 DUPLICATES_BUILD := build/$(TOP)_eco
-ifeq ($(ECO),1)
+ifneq ($(GRADE),)
+ifneq ($(GRADE)$(ECO),fast0)
+$(error GRADE is fast or empty, and the grade has no ECO mode)
+endif
+BUILD ?= build/$(TOP)_fast
+SOURCE := $(BUILD)/src/
+CONFIG := $(TOP)_fast
+DESIGN_JSON := grade/design.json
+SDC := constraints/$(TOP)_fast.sdc
+PATCHES := eco/drop_duplicates.patch grade/fast.patch
+else ifeq ($(ECO),1)
 BUILD ?= $(DUPLICATES_BUILD)
 SOURCE := $(BUILD)/src/
 CONFIG := $(TOP)_eco
 DESIGN_JSON := eco/design.json
+PATCHES := eco/drop_duplicates.patch
 else ifeq ($(ECO),2)
 BUILD ?= build/$(TOP)_power
 SOURCE := $(DUPLICATES_BUILD)/src/
@@ -76,6 +90,26 @@ synth: $(NETLIST)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 
+# the patched copy of the sources, for release 1.1 and the grade, with the patches applied in their order
+ifneq ($(PATCHES),)
+PATCHED_FROM := $(sort $(shell find rtl model tb tests doc -type f -not -name '*.pyc')) design.json
+
+$(BUILD)/source.sum: FORCE
+	$(call content_sum,$(PATCHES) $(PATCHED_FROM),)
+
+$(SOURCE).applied: $(BUILD)/source.sum
+	rm -rf $(SOURCE)
+	mkdir -p $(SOURCE)
+	cp -r rtl model tb tests doc design.json $(SOURCE)
+	for patch in $(PATCHES); do patch -d $(SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: source
+source: $(SOURCE).applied
+
+$(BUILD)/synth.sum: $(SOURCE).applied
+endif
+
 ifeq ($(ECO),0)
 # floorplan, pins, power grid and scan flops
 $(BUILD)/floorplan.sum: $(BUILD)/synth.sum FORCE
@@ -125,26 +159,8 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/5_route.odb
 eco: $(BUILD)/6_final.odb
 
 else ifeq ($(ECO),1)
-# the patched copy of the sources
-PATCH := eco/drop_duplicates.patch
-PATCHED_FROM := $(sort $(shell find rtl model tb tests doc -type f -not -name '*.pyc')) design.json
-
-$(BUILD)/source.sum: FORCE
-	$(call content_sum,$(PATCH) $(PATCHED_FROM),)
-
-$(SOURCE).applied: $(BUILD)/source.sum
-	rm -rf $(SOURCE)
-	mkdir -p $(SOURCE)
-	cp -r rtl model tb tests doc design.json $(SOURCE)
-	patch -d $(SOURCE) -p1 --quiet --no-backup-if-mismatch < $(PATCH)
-	touch $@
-
-source: $(SOURCE).applied
-
-$(BUILD)/synth.sum: $(SOURCE).applied
-
 # release 1.0's final database, which the ECO starts from
-.PHONY: source release-database
+.PHONY: release-database
 release-database:
 	$(MAKE) --no-print-directory ECO=0 BUILD=$(RELEASE_BUILD) eco
 
