@@ -57,8 +57,13 @@ endif
 FLOW_COMMON := flow/setup.tcl $(SDC)
 FLOORPLAN_FILES := flow/floorplan.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
 PLACE_FILES := flow/place.tcl flow/scan_stitch.tcl
+ifeq ($(GRADE),)
 CTS_FILES := flow/cts.tcl
 ROUTE_FILES := flow/route.tcl
+else
+CTS_FILES := grade/cts.tcl
+ROUTE_FILES := grade/route.tcl
+endif
 ECO_FILES := flow/eco.tcl
 GDS_FILES := flow/gds.py
 
@@ -89,6 +94,28 @@ synth: $(NETLIST)
 # post-route repair margins in ps, of release 1.0's ECO stage and of the functional ECO alike
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
+
+# Post-route stages on a routed database, each saving its own, as release 1.2's recovery and the grade's flow run
+# them. A stage runs again when its sum changes, and the sums chain, so a changed stage takes every later one with
+# it. The fourth argument names a script other than eco/recover_NAME.tcl.
+RECOVER_SETUP_MARGIN ?= 5
+RECOVER_HOLD_MARGIN ?= 4
+RECOVER_COMMON := eco/recover_common.tcl eco/open_extract.tcl $(FLOW_COMMON)
+define recover_stage
+$$(BUILD)/recover_$(1).sum: $$(BUILD)/recover_$(2).sum FORCE
+	$$(call content_sum,$$< $(or $(4),eco/recover_$(1).tcl),)
+
+$$(BUILD)/7_$(1).odb: $$(BUILD)/recover_$(1).sum $(3)
+	STAGE_INPUT=$$(abspath $(3)) STAGE_OUTPUT=$$(BUILD_DIR)/7_$(1) RECOVER_SETUP_MARGIN=$$(RECOVER_SETUP_MARGIN) \
+		RECOVER_HOLD_MARGIN=$$(RECOVER_HOLD_MARGIN) $$(LAYOUT_RUN) -log $$(BUILD)/recover_$(1).log \
+		$(or $(4),eco/recover_$(1).tcl) > /dev/null || { rm -f $$@; tail -20 $$(BUILD)/recover_$(1).log; exit 1; }
+	@grep -E "^recover $(1): [a-z]" $$(BUILD)/recover_$(1).log
+
+recover-$(1): $$(BUILD)/7_$(1).odb
+endef
+
+# hold margin of the grade's tree and routing stages, which the post-route stages take to their own margins
+LAYOUT_HOLD_MARGIN ?= 5
 
 # the patched copy of the sources, for release 1.1 and the grade, with the patches applied in their order
 ifneq ($(PATCHES),)
@@ -131,22 +158,23 @@ place: $(BUILD)/3_place.odb
 
 # clock tree
 $(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
-	$(call content_sum,$< $(FLOW_COMMON) $(CTS_FILES),$(LAYOUT_VERSION))
+	$(call content_sum,$< $(FLOW_COMMON) $(CTS_FILES),$(LAYOUT_VERSION)$(if $(GRADE), $(LAYOUT_HOLD_MARGIN)))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sum $(BUILD)/3_place.odb
-	$(LAYOUT_RUN) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null
+	LAYOUT_HOLD_MARGIN=$(LAYOUT_HOLD_MARGIN) $(LAYOUT_RUN) -log $(BUILD)/cts.log $(CTS_FILES) > /dev/null
 
 cts: $(BUILD)/4_cts.odb
 
 # routing
 $(BUILD)/route.sum: $(BUILD)/cts.sum FORCE
-	$(call content_sum,$< $(FLOW_COMMON) $(ROUTE_FILES),$(LAYOUT_VERSION))
+	$(call content_sum,$< $(FLOW_COMMON) $(ROUTE_FILES),$(LAYOUT_VERSION)$(if $(GRADE), $(LAYOUT_HOLD_MARGIN)))
 
 $(BUILD)/5_route.odb: $(BUILD)/route.sum $(BUILD)/4_cts.odb
-	$(LAYOUT_RUN) -log $(BUILD)/route.log flow/route.tcl > /dev/null
+	LAYOUT_HOLD_MARGIN=$(LAYOUT_HOLD_MARGIN) $(LAYOUT_RUN) -log $(BUILD)/route.log $(ROUTE_FILES) > /dev/null
 
 route: $(BUILD)/5_route.odb
 
+ifeq ($(GRADE),)
 # post-route repair in both modes at both corners, with the margins that it keeps
 $(BUILD)/eco.sum: $(BUILD)/route.sum FORCE
 	$(call content_sum,$< $(FLOW_COMMON) $(ECO_FILES),$(LAYOUT_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
@@ -155,6 +183,29 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/5_route.odb
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(LAYOUT_RUN) -log $(BUILD)/eco.log \
 		flow/eco.tcl > /dev/null || { rm -f $@; tail -20 $(BUILD)/eco.log; exit 1; }
 	@grep "^eco:" $(BUILD)/eco.log
+
+else
+# The grade's post-route stages time the layout on the open extractor's parasitics: repair, scan chains stitched
+# again in the clock tree's order, hold cells taken out and put back at the hold margin, threshold swaps and
+# downsizing, each saving its database.
+RECOVER_STAGES := repair scan hold vt size
+$(BUILD)/recover_start.sum: $(BUILD)/route.sum FORCE
+	$(call content_sum,$< $(RECOVER_COMMON),$(LAYOUT_VERSION) $(RECOVER_SETUP_MARGIN) $(RECOVER_HOLD_MARGIN))
+
+$(eval $(call recover_stage,repair,start,$(BUILD)/5_route.odb,grade/repair.tcl))
+$(eval $(call recover_stage,scan,repair,$(BUILD)/7_repair.odb))
+$(eval $(call recover_stage,hold,scan,$(BUILD)/7_scan.odb))
+$(eval $(call recover_stage,vt,hold,$(BUILD)/7_hold.odb))
+$(eval $(call recover_stage,size,vt,$(BUILD)/7_vt.odb))
+
+$(BUILD)/eco.sum: $(BUILD)/recover_size.sum
+	$(call content_sum,$<,)
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/7_size.odb
+	cp $(BUILD)/7_size.odb $@
+	cp $(BUILD)/7_size.def $(BUILD)/6_final.def
+	cp $(BUILD)/reports/recover_drc.rpt $(BUILD)/reports/eco_drc.rpt
+endif
 
 eco: $(BUILD)/6_final.odb
 
@@ -188,29 +239,12 @@ source:
 duplicates-database:
 	$(MAKE) --no-print-directory ECO=1 BUILD=$(DUPLICATES_BUILD) eco
 
-# Recovery stages on that database, each saving its own. A stage runs again when its sum changes, and the sums
-# chain, so a changed stage takes every later one with it.
-RECOVER_SETUP_MARGIN ?= 5
-RECOVER_HOLD_MARGIN ?= 4
 RECOVER_STAGES := scan hold vt size
-RECOVER_COMMON := eco/recover_common.tcl eco/open_extract.tcl $(FLOW_COMMON)
 
 $(BUILD)/recover_start.sum: duplicates-database FORCE
 	$(call content_sum,$(DUPLICATES_BUILD)/6_final.def $(RECOVER_COMMON),$(LAYOUT_VERSION) $(RECOVER_SETUP_MARGIN) \
 		$(RECOVER_HOLD_MARGIN))
 
-define recover_stage
-$$(BUILD)/recover_$(1).sum: $$(BUILD)/recover_$(2).sum FORCE
-	$$(call content_sum,$$< eco/recover_$(1).tcl,)
-
-$$(BUILD)/7_$(1).odb: $$(BUILD)/recover_$(1).sum $(3)
-	STAGE_INPUT=$$(abspath $(3)) STAGE_OUTPUT=$$(BUILD_DIR)/7_$(1) RECOVER_SETUP_MARGIN=$$(RECOVER_SETUP_MARGIN) \
-		RECOVER_HOLD_MARGIN=$$(RECOVER_HOLD_MARGIN) $$(LAYOUT_RUN) -log $$(BUILD)/recover_$(1).log \
-		eco/recover_$(1).tcl > /dev/null || { rm -f $$@; tail -20 $$(BUILD)/recover_$(1).log; exit 1; }
-	@grep -E "^recover $(1): [a-z]" $$(BUILD)/recover_$(1).log
-
-recover-$(1): $$(BUILD)/7_$(1).odb
-endef
 $(eval $(call recover_stage,scan,start,$(DUPLICATES_BUILD)/6_final.odb))
 $(eval $(call recover_stage,hold,scan,$(BUILD)/7_scan.odb))
 $(eval $(call recover_stage,vt,hold,$(BUILD)/7_hold.odb))
@@ -243,7 +277,7 @@ check-floorplan: $(BUILD)/3_place.odb
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
 	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/3_place.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
-CHECK_LOGS := route.log eco.log
+CHECK_LOGS := route.log $(if $(GRADE),$(foreach stage,$(RECOVER_STAGES),recover_$(stage).log),eco.log)
 else
 # The ECO has no floorplan or placement stage of its own, so its final layout takes the placed checks.
 check-floorplan: $(BUILD)/6_final.odb
@@ -259,13 +293,16 @@ endif
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
 
-# Release 1.2 is timed on the open extractor's parasitics, as its recovery stages judged it.
-ifeq ($(ECO),2)
+# Release 1.2 and the grade are timed on the open extractor's parasitics, as their post-route stages judged them.
+ifneq ($(filter 2,$(ECO))$(GRADE),)
 CHECK_SPEF := $(BUILD_DIR)/6_final.spef
 $(CHECK_SPEF): $(BUILD)/6_final.odb eco/open_extract.tcl
 	OPEN_EXTRACT_DEF=$(BUILD_DIR)/6_final.def OPEN_EXTRACT_SPEF=$@ openroad -no_splash -exit eco/open_extract.tcl \
 		> $(BUILD)/open_extract.log 2>&1 || { rm -f $@; tail -5 $(BUILD)/open_extract.log; exit 1; }
 CHECK_ROUTE_ENV := CHECK_SPEF=$(CHECK_SPEF)
+endif
+ifneq ($(GRADE),)
+CHECK_CORNER_ENV := CHECK_SPEF=$(CHECK_SPEF)
 endif
 
 check-route: $(BUILD)/6_final.odb $(CHECK_SPEF)
@@ -285,10 +322,10 @@ scan-shift: $(BUILD)/6_final.odb
 
 .PHONY: skew
 # core clock skew at each corner, in a session of its own
-skew: $(BUILD)/6_final.odb
+skew: $(BUILD)/6_final.odb $(if $(GRADE),$(CHECK_SPEF))
 	@status=0; \
 	for corner in slow fast; do \
-		CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/skew.tcl > $(BUILD)/skew_$$corner.log 2>&1 || status=1; \
+		$(CHECK_CORNER_ENV) CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/skew.tcl > $(BUILD)/skew_$$corner.log 2>&1 || status=1; \
 		grep -E "^skew |rror" $(BUILD)/skew_$$corner.log; \
 		grep -qE "^skew $$corner +pass" $(BUILD)/skew_$$corner.log || status=1; \
 	done; \
@@ -296,8 +333,8 @@ skew: $(BUILD)/6_final.odb
 
 .PHONY: stall-paths
 # paths from the registered stall causes at the slow corner
-stall-paths: $(BUILD)/6_final.odb
-	CHECK_CORNER=slow $(LAYOUT_RUN) flow/stall_paths.tcl > $(BUILD)/stall_paths.log 2>&1 \
+stall-paths: $(BUILD)/6_final.odb $(if $(GRADE),$(CHECK_SPEF))
+	$(CHECK_CORNER_ENV) CHECK_CORNER=slow $(LAYOUT_RUN) flow/stall_paths.tcl > $(BUILD)/stall_paths.log 2>&1 \
 		|| { grep -E "^u_stall|^cause|^stall|rror" $(BUILD)/stall_paths.log; exit 1; }
 	@grep -E "^u_stall|^cause|^stall" $(BUILD)/stall_paths.log
 	@grep -qE "^stall paths: .* 0 endpoints with negative slack" $(BUILD)/stall_paths.log
@@ -307,6 +344,10 @@ stall-paths: $(BUILD)/6_final.odb
 ifeq ($(ECO),2)
 HOLD_CELLS_MAX ?= 2841
 LEAKAGE_MAX_UW ?= 1182.0
+endif
+# the grade's bound, release 1.2's count of 1,755 hold cells (run R25)
+ifneq ($(GRADE),)
+HOLD_CELLS_MAX ?= 1755
 endif
 
 .PHONY: hold-cells
@@ -369,14 +410,35 @@ endef
 
 # Release 1.1's list takes the ECO through routing, the routed-layout checks and its equivalence proof, and ends
 # with release 1.2's list. Release 1.2 has release 1.1's sources, netlist and bench, so its list starts at its lock.
-ifeq ($(ECO),0)
+ifneq ($(GRADE),)
+CI_STEPS := function bench-assert gds check-floorplan check-route signoff-early equivalence xcheck
+else ifeq ($(ECO),0)
 CI_STEPS := function unit bench-assert gds check-floorplan check-route signoff-early equivalence xcheck eco-ci
 else ifeq ($(ECO),1)
 CI_STEPS := function bench-assert gds check-floorplan check-route equivalence xcheck power-ci
 else
 CI_STEPS := lock gds check-floorplan check-route hold-cells leakage equivalence
 endif
+# The releases' lists and the grade's run side by side, each at its pinned thread count, and each writes its own
+# log, which is shown when both have ended.
+ifeq ($(ECO)$(GRADE),0)
 ci:
+	@mkdir -p build
+	@status=0; \
+	$(MAKE) --no-print-directory ci-steps > build/ci_releases.log 2>&1 & releases=$$!; \
+	$(MAKE) --no-print-directory GRADE=fast ci-steps > build/ci_grade.log 2>&1 & grade=$$!; \
+	wait $$releases || status=1; \
+	wait $$grade || status=1; \
+	echo "ci: releases 1.0 to 1.2"; cat build/ci_releases.log; \
+	echo "ci: 1.55 GHz grade"; cat build/ci_grade.log; \
+	grep -h -E "^ci: [0-9]+ passed" build/ci_releases.log build/ci_grade.log; \
+	exit $$status
+else
+ci: ci-steps
+endif
+
+.PHONY: ci-steps
+ci-steps:
 	$(call run_steps,ci,$(CI_STEPS))
 
 .PHONY: eco-ci eco-signoff power-ci power-signoff lock
@@ -396,7 +458,10 @@ signoff-run: $(BUILD)/6_final.gds
 
 # the whole sign-off of the final layout, with every check of the project's own
 # Release 1.0's list ends with the whole list of the ECO, on its own layout and configuration.
-ifeq ($(ECO),0)
+ifneq ($(GRADE),)
+SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hold-cells leakage xcheck equivalence \
+	bench-assert picture signoff-run paths
+else ifeq ($(ECO),0)
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xcheck equivalence unit bench-assert \
 	picture signoff-run paths eco-signoff
 else ifeq ($(ECO),1)
@@ -404,7 +469,7 @@ SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xch
 	picture signoff-run paths power-signoff
 else
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hold-cells leakage xcheck equivalence \
-	bench-assert picture signoff-run paths
+	bench-assert picture signoff-run paths grade-signoff
 endif
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
@@ -414,6 +479,10 @@ eco-signoff:
 
 power-signoff:
 	$(MAKE) --no-print-directory ECO=2 signoff
+
+.PHONY: grade-signoff
+grade-signoff:
+	$(MAKE) --no-print-directory GRADE=fast signoff
 
 # per-class path table, pictures for runs/ and the congestion hotspot
 # FINAL_DEF is the database of the ECO stage, SIGNOFF_OUT the folder of the last `signoff run` (parasitics/SS.spef

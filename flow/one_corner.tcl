@@ -19,6 +19,15 @@ read_db $::env(BUILD_DIR)/6_final.odb
 set ::env(SDC_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
+
+# the extracted wires, or the parasitics of CHECK_SPEF where a release times its layout on the open extractor's
+if {[info exists ::env(CHECK_SPEF)]} {
+    if {![file isfile $::env(CHECK_SPEF)] || [file size $::env(CHECK_SPEF)] == 0} {
+        error "check: $::env(CHECK_SPEF) is missing or empty"
+    }
+    read_spef $::env(CHECK_SPEF)
+} else {
+    extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
+}
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
