@@ -427,3 +427,96 @@ Rails on M1 and M2 follow the rows. Straps on M5 (5.4 um pitch) and M6 (5.4 um) 
 mesh of 1.6 um straps on M8 and M9 at a 21.6 um pitch, fed down through sparse M7 straps, carries the supply across
 the block. Static drop is held to 3% of each rail with every bank counted at 1.8 mW and the source buffer at
 1.0 mW. These macro figures are estimates on abstract models.
+
+The 1.55 GHz grade
+------------------
+
+The grade is the same block at a 645 ps period: release 1.1's function, four lanes, 16 window banks and the source
+buffer at full size, the same corners, derates, uncertainty, port budgets as shares of the period, ring and scan
+clocks, skew budget, stall and step schedule, and the outline and pin placement of the 1.41 GHz grade. It is built
+from the RTL with its own change on top of release 1.1's, through every stage of the flow.
+
+Stage budget
+~~~~~~~~~~~~
+
+With the same clock-to-output, setup, uncertainty, skew and derate as in the clocking section,
+(645 - 21 - 60 - 24) / 1.05 - 69 gives 445 ps of logic a stage, 61 ps less than at 709 ps. A port path loses the
+share of the 64 ps that lies inside the block: 38 ps for the seed and source links, 35 ps for the reconstruction
+link and 22 ps for the mode decision link. The table takes each class's worst sign-off slack on release 1.1's layout
+(run R20, on the parasitics of R19) and subtracts that loss, which is what the same netlist would give at 645 ps.
+
+======================  ============  ===========  ========================================================
+class                   slack at      same netlist  change in the grade
+                        709 ps        at 645 ps
+======================  ============  ===========  ========================================================
+rest of the core        +19.9 ps      -44.1 ps     aligner controls duplicated, seed legality as synthesized
+lane datapath           +30.5 ps      -33.5 ps     part of the column sum moved into the block stage
+validity test           +30.7 ps      -33.3 ps     tile width in superblocks and row base taken out of it
+compare tree            +41.0 ps      -23.0 ps     slot selection moved into the cost sums stage
+reconstruction link     +28.0 ps      -7.2 ps      hold delay in the data ports' buffers
+source link             +33.7 ps      -4.7 ps      hold delay in the data ports' buffers
+cost sums               +61.2 ps      -2.8 ps      synthesized at 645 ps, takes the slot selection
+mode decision in        +21.9 ps      -0.5 ps      synthesized at 645 ps
+seed link               +52.5 ps      +14.1 ps
+bank inputs             +95.5 ps      +31.5 ps
+mode decision out       +57.3 ps      +34.9 ps
+window read             +121.8 ps     +57.8 ps
+======================  ============  ===========  ========================================================
+
+Synthesis at 645 ps maps the deep stages for delay and takes back most of the shortfall by itself. A trial of
+release 1.1's RTL synthesized at 645 ps and laid out with release 1.0's scripts (run R27, timed after routing on
+the open extractor's parasitics) left one class short: the aligner of the window, at -71.4 ps, where each of the
+four offset bits and the swap bit of its second control stage drives the select of 240 segment bits across the
+window. The other internal classes came out at +8.6 ps (window read) to +20.7 ps (validity test), short of the
+layout stages' needs.
+
+Changes by stage
+~~~~~~~~~~~~~~~~
+
+The turnaround loop keeps its 13 register stages and its step schedule, so every cycle figure of release 1.1
+stands. No stage is added inside or outside the loop. Logic moves out of the tight stages into stages with slack.
+
+- Window aligner. The second control stage (``offset_b``, ``swap_b``) is held in one copy for each segment row
+  and slice, each loaded from the first stage as before, so no copy drives more than a slice of the select.
+- Lane column stage. The column stage adds the magnitudes of each column in two halves of four frequencies with
+  their sign bits, and the block stage adds the sixteen halves. The block stage had 15 ps more slack.
+- Compare tree. The slot's center cost, second-pass flag and the first pass's best are selected with the cost
+  stage's slot and held beside ``cost_held``, so the compare starts from registers. A seed's units are 24 cycles
+  apart and every register of the pipeline holds in a stall, so the values selected at the cost edge are those that
+  the decision edge would select. An assertion in the step control checks it in every simulation.
+- Validity test. The tile width in superblocks and the row base of the active superblock row are loaded with the
+  other check registers in the prepare stage, so the test starts after the multiply.
+
+The cost adder and the compare use the parallel-prefix structures of the reference documents only where the trial
+layouts show a gain: a Kogge-Stone network with its fanout bounded to two ("Advanced Parallel Prefix Adder Based on
+Kogge-Stone Architecture", section 3) or a split carry chain ("Design of a 32-bit Fast Adder for Short Vectors",
+section 4).
+
+Clock tree and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input delays count from the register nearest the mean clock arrival, and the minimum input delay of 0 then
+meets the port register's late arrival without common-path credit. About 25 ps at FF is needed on every short input
+path, which release 1.2 put into 1,136 hold cells after the port registers' load muxes, where they also delayed the
+muxes' enables. Sign-off holds registers on port paths within 5% of the period or 30 ps of the mean arrival at every
+corner, so port registers cannot be given leaves early enough to remove that need without breaking the rule at SS.
+The tree therefore stays balanced with a 30 ps skew bound, and the delay goes into the input ports' own buffers.
+After the tree, each input port's buffer becomes the smallest of the four hold-buffer cells that meets hold through
+it at the hold margin, as long as the port keeps 30 ps of setup slack through it. The delay then sits on the data
+leg ahead of each load mux, and the link valid inputs, whose paths meet hold without it, keep fast buffers.
+
+Margins and stages
+~~~~~~~~~~~~~~~~~~
+
+The tree and routing stages repair setup with a 15 ps margin and hold with 5 ps on the layout tool's estimates.
+Every post-route stage times the layout on the open extractor's parasitics with the margins of the previous section
+(5 ps setup, 4 ps hold), and so do the grade's skew and stall-path checks. After routing, the stages are: setup and
+hold repair, the scan chains stitched again in the clock tree's order within each chain's flops (16 chains within
+10%, the ring domain alone on chain 15), every hold cell removed and hold repair at the margin, threshold swaps
+from SLVT to LVT, and downsizing. Synthesis maps to LVT only, so SLVT comes from repair alone, and the threshold
+stage returns it where slack allows. The routed-layout check holds the SLVT share to 25%.
+
+Floorplan and power grid are those of the 1.41 GHz grade. The window read and bank input paths set the macro
+placement, and the trial's window read class passed at +8.6 ps with it. The grade's routing reports 13 congestion
+markers after repair, against 2,061 on release 1.0's layout, since the grade's hold margin before routing is
+smaller.
