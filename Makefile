@@ -61,7 +61,7 @@ ifeq ($(GRADE),)
 CTS_FILES := flow/cts.tcl
 ROUTE_FILES := flow/route.tcl
 else
-CTS_FILES := grade/cts.tcl
+CTS_FILES := grade/cts.tcl grade/scan_order.tcl grade/port_buffers.tcl
 ROUTE_FILES := grade/route.tcl
 endif
 ECO_FILES := flow/eco.tcl
@@ -161,7 +161,7 @@ $(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
 	$(call content_sum,$< $(FLOW_COMMON) $(CTS_FILES),$(LAYOUT_VERSION)$(if $(GRADE), $(LAYOUT_HOLD_MARGIN)))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sum $(BUILD)/3_place.odb
-	LAYOUT_HOLD_MARGIN=$(LAYOUT_HOLD_MARGIN) $(LAYOUT_RUN) -log $(BUILD)/cts.log $(CTS_FILES) > /dev/null
+	LAYOUT_HOLD_MARGIN=$(LAYOUT_HOLD_MARGIN) $(LAYOUT_RUN) -log $(BUILD)/cts.log $(firstword $(CTS_FILES)) > /dev/null
 
 cts: $(BUILD)/4_cts.odb
 
@@ -185,25 +185,26 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/5_route.odb
 	@grep "^eco:" $(BUILD)/eco.log
 
 else
-# The grade's post-route stages time the layout on the open extractor's parasitics: repair, scan chains stitched
-# again in the clock tree's order, hold cells taken out and put back at the hold margin, threshold swaps and
-# downsizing, each saving its database.
-RECOVER_STAGES := repair scan hold vt size
+# The grade's post-route stages time the layout on the open extractor's parasitics: repair, hold cells taken out and
+# put back at the hold margin, threshold swaps and downsizing, each saving its database. The scan chains follow the
+# clock tree's order from the tree stage on.
+RECOVER_STAGES := repair hold vt size electrical
 $(BUILD)/recover_start.sum: $(BUILD)/route.sum FORCE
-	$(call content_sum,$< $(RECOVER_COMMON),$(LAYOUT_VERSION) $(RECOVER_SETUP_MARGIN) $(RECOVER_HOLD_MARGIN))
+	$(call content_sum,$< $(RECOVER_COMMON) grade/port_buffers.tcl,$(LAYOUT_VERSION) $(RECOVER_SETUP_MARGIN) \
+		$(RECOVER_HOLD_MARGIN))
 
 $(eval $(call recover_stage,repair,start,$(BUILD)/5_route.odb,grade/repair.tcl))
-$(eval $(call recover_stage,scan,repair,$(BUILD)/7_repair.odb))
-$(eval $(call recover_stage,hold,scan,$(BUILD)/7_scan.odb))
+$(eval $(call recover_stage,hold,repair,$(BUILD)/7_repair.odb))
 $(eval $(call recover_stage,vt,hold,$(BUILD)/7_hold.odb))
 $(eval $(call recover_stage,size,vt,$(BUILD)/7_vt.odb))
+$(eval $(call recover_stage,electrical,size,$(BUILD)/7_size.odb,grade/electrical.tcl))
 
-$(BUILD)/eco.sum: $(BUILD)/recover_size.sum
+$(BUILD)/eco.sum: $(BUILD)/recover_electrical.sum
 	$(call content_sum,$<,)
 
-$(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/7_size.odb
-	cp $(BUILD)/7_size.odb $@
-	cp $(BUILD)/7_size.def $(BUILD)/6_final.def
+$(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/7_electrical.odb
+	cp $(BUILD)/7_electrical.odb $@
+	cp $(BUILD)/7_electrical.def $(BUILD)/6_final.def
 	cp $(BUILD)/reports/recover_drc.rpt $(BUILD)/reports/eco_drc.rpt
 endif
 
@@ -469,9 +470,26 @@ SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xch
 	picture signoff-run paths power-signoff
 else
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hold-cells leakage xcheck equivalence \
-	bench-assert picture signoff-run paths grade-signoff
+	bench-assert picture signoff-run paths
 endif
+
+# The grade's layout is built beside the releases' lists, and its own list runs after theirs, so that one sign-off
+# run at a time uses the machine's memory.
+ifeq ($(ECO)$(GRADE),0)
 signoff:
+	@mkdir -p build
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=fast eco > build/signoff_grade_build.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-steps || status=1; \
+	wait $$grade || { status=1; tail -20 build/signoff_grade_build.log; }; \
+	$(MAKE) --no-print-directory GRADE=fast signoff-steps || status=1; \
+	exit $$status
+else
+signoff: signoff-steps
+endif
+
+.PHONY: signoff-steps
+signoff-steps:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 eco-signoff:
@@ -479,10 +497,6 @@ eco-signoff:
 
 power-signoff:
 	$(MAKE) --no-print-directory ECO=2 signoff
-
-.PHONY: grade-signoff
-grade-signoff:
-	$(MAKE) --no-print-directory GRADE=fast signoff
 
 # per-class path table, pictures for runs/ and the congestion hotspot
 # FINAL_DEF is the database of the ECO stage, SIGNOFF_OUT the folder of the last `signoff run` (parasitics/SS.spef

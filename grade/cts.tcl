@@ -49,48 +49,17 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# scan chains in the tree's order
+source [file dirname [info script]]/scan_order.tcl
+
 # port buffers as hold delay
 # An input's minimum delay counts from the reference register's early arrival and the port register captures on
 # its late arrival, so a short input path misses hold by the spread of the two (about 25 ps at FF). Each input port
 # keeps its buffer, and the buffer becomes the smallest delay cell that meets hold through it and still leaves the
 # setup margin. The delay then sits on the port's own leg ahead of any load mux, where a hold cell after the mux
 # would also delay the mux's enable.
-set port_hold_target 4.0
-set port_setup_target 30.0
-set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set port_counts {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} continue
-    set port [$bterm getName]
-    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode)$} $port]} continue
-    set buffer ""
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            set buffer [$iterm getInst]
-        }
-    }
-    if {$buffer eq ""} continue
-    set name [$buffer getName]
-    set pin [get_pins $name/Y]
-    set original [[$buffer getMaster] getName]
-    set chosen $original
-    set best_hold [get_property $pin slack_min]
-    if {$best_hold >= $port_hold_target} continue
-    foreach cell $delay_cells {
-        replace_cell $name $cell
-        set hold [get_property $pin slack_min]
-        set setup [get_property $pin slack_max]
-        if {$setup < $port_setup_target} break
-        if {$hold > $best_hold} {
-            set chosen $cell
-            set best_hold $hold
-        }
-        if {$hold >= $port_hold_target} break
-    }
-    replace_cell $name $chosen
-    dict incr port_counts $chosen
-}
-puts "cts: port buffers [lsort -stride 2 -index 0 $port_counts]"
+source [file dirname [info script]]/port_buffers.tcl
+puts "cts: port buffers [size_port_buffers 4.0 30.0]"
 
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin $::env(LAYOUT_HOLD_MARGIN)

@@ -15,6 +15,11 @@ if {[dict get $start_slack max] < $setup_margin || [dict get $start_slack min] <
     if {[dict get $start_slack max] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp
     }
+
+    # The port buffers were sized on the tree stage's estimates. They are sized again on these parasitics before
+    # hold repair, which would otherwise put a port's missing delay after its load mux.
+    source [file dirname [info script]]/port_buffers.tcl
+    puts "recover repair: port buffers [size_port_buffers $hold_margin 30.0]"
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     foreach net [$block getNets] {
         $net setDoNotTouch 0
