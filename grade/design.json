@@ -67,7 +67,7 @@
       "+test=turnaround +cases=build/epazote_ibc_fast/src/tests/cases/",
       "+test=window_map +cases=build/epazote_ibc_fast/src/tests/cases/",
       "+test=tile_edges +cases=build/epazote_ibc_fast/src/tests/cases/",
-      "+test=pointer +cases=build/epazote_ibc_fast/src/tests/cases/",
+      "+test=pointer_steps +cases=build/epazote_ibc_fast/src/tests/cases/",
       "+test=stall_lengths +cases=build/epazote_ibc_fast/src/tests/cases/"
     ]
   },
