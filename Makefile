@@ -273,10 +273,13 @@ gds: $(BUILD)/6_final.gds
 
 # checks
 ifeq ($(ECO),0)
-check-floorplan: $(BUILD)/3_place.odb
+# The grade stitches its chains again after the tree and returns SLVT to LVT after routing, so its placed checks
+# read the final layout.
+PLACED_CHECK := $(if $(GRADE),6_final,3_place)
+check-floorplan: $(BUILD)/3_place.odb $(BUILD)/$(PLACED_CHECK).odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
-	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/3_place.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/$(PLACED_CHECK).def $(LAYOUT_RUN) flow/check_floorplan.tcl \
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
 CHECK_LOGS := route.log $(if $(GRADE),$(foreach stage,$(RECOVER_STAGES),recover_$(stage).log),eco.log)
 else
