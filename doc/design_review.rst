@@ -391,3 +391,76 @@ databases of the stages.
      - The cause was measured on the layout: the reference register's own early and late clock spread (27.7 ps at
        FF), not late port registers. No change within the frozen clock tree removes it.
      - record of run R25
+
+Review of the 1.55 GHz grade
+----------------------------
+
+The grade's plan (the section of the specification on the 1.55 GHz grade, its limits, its sign-off configuration
+and its constraints) was reviewed by a reviewer who had only the requirements and the change, working cases through
+it with the kit's timing tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-1
+     - Mode decision in projects to -0.5 ps at 645 ps (21.9 ps less 35% of 64 ps), and the plan's only measure,
+       synthesis at 645 ps, has no logic to remap on a pin-to-flop path. Hold delay on that input would cost about
+       twice its FF gain at SS.
+     - serious
+     - None needed on the measured layouts. The path is ``md_ready`` through its buffer and the queue's
+       next-state logic (an inverter and an AO22) to ``u_queue.valid_out``, not pin to flop, and synthesis at
+       645 ps mapped it shorter: +30.6 ps after the grade's post-route repair in trial R28, on the open extractor's
+       parasitics. Its hold delay sits ahead of the port buffer.
+     - sign-off slack of the grade's run, path table
+   * - GR-2
+     - The lane column split moves logic into the block stage, which is short too, so it cannot gain more than
+       half the gap between the stages.
+     - moderate
+     - The split was measured on two trial layouts and gained nothing outside the spread of trial layouts. It was
+       left out, and the column stage stays as in release 1.1.
+     - specification, changes by stage
+   * - GR-3
+     - A grade with more cell area than about 11,507 um2 fails the floorplan check's 62 to 64% starting
+       utilization on the frozen core.
+     - moderate
+     - The grade's synthesis gives 11,078 um2 with flops at their scan twins' size, 63.20% (run R31), and the
+       check is kept.
+     - ``make check-floorplan``
+   * - GR-4
+     - The post-route stage that removes every hold cell would take the port buffers, which are hold-buffer cells,
+       and the port cells are sized on the tree stage's estimates.
+     - moderate
+     - The hold stage removes cells by the name that hold repair gives them (``hold<N>``), and the port buffers
+       keep theirs (``input<N>``). The post-route repair stage sizes the port buffers again on the open
+       extractor's parasitics before its hold repair.
+     - ``make hold-cells``, the repair stage's log
+   * - GR-5
+     - One hold-buffer cell in place of a port buffer cannot give the 29 ps that a lightly loaded port register
+       needs.
+     - moderate
+     - The port cell takes what it can, and hold repair adds the rest on the port's net. Where that falls after a
+       load mux it delays the enable too, which the link paths' setup slack then carries.
+     - path table, hold cells by class
+   * - GR-6
+     - Synthesis may merge the duplicated aligner controls back into one register.
+     - moderate
+     - Synthesis keeps every register by name, and the netlist holds all six copies.
+     - synthesized netlist of the grade
+   * - GR-7
+     - The stall paths into the clock gate enables and the one-period bounds of the reset pins and the crossings
+       have no figure at 645 ps.
+     - moderate
+     - ``make stall-paths`` times every path from the registered stall causes on the grade's layout, and sign-off
+       times the reset and crossing bounds.
+     - ``make stall-paths``, sign-off slack
+   * - GR-8
+     - The plan asked for 16 chains within 10%, while chain 15 holds the ring domain alone.
+     - minor
+     - Chains 0 to 14 within 10% of each other, chain 15 the ring domain alone, as the scan section has it.
+     - specification

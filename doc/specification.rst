@@ -450,7 +450,7 @@ class                   slack at      same netlist  change in the grade
                         709 ps        at 645 ps
 ======================  ============  ===========  ========================================================
 rest of the core        +19.9 ps      -44.1 ps     aligner controls duplicated, seed legality as synthesized
-lane datapath           +30.5 ps      -33.5 ps     part of the column sum moved into the block stage
+lane datapath           +30.5 ps      -33.5 ps     synthesized at 645 ps
 validity test           +30.7 ps      -33.3 ps     tile width in superblocks and row base taken out of it
 compare tree            +41.0 ps      -23.0 ps     slot selection moved into the cost sums stage
 reconstruction link     +28.0 ps      -7.2 ps      hold delay in the data ports' buffers
@@ -478,19 +478,26 @@ stands. No stage is added inside or outside the loop. Logic moves out of the tig
 
 - Window aligner. The second control stage (``offset_b``, ``swap_b``) is held in one copy for each segment row
   and slice, each loaded from the first stage as before, so no copy drives more than a slice of the select.
-- Lane column stage. The column stage adds the magnitudes of each column in two halves of four frequencies with
-  their sign bits, and the block stage adds the sixteen halves. The block stage had 15 ps more slack.
+- Lane column stage. It is left as in release 1.1. Holding two partial sums a column, for frequencies 0 to 3 and
+  4 to 7, and adding the sixteen halves in the block stage moved the worse of the two stages by -10.7 ps in one
+  trial layout and +4.1 ps in another, inside the 20 to 40 ps by which trial layouts of one netlist differ, for 480
+  more registers.
 - Compare tree. The slot's center cost, second-pass flag and the first pass's best are selected with the cost
-  stage's slot and held beside ``cost_held``, so the compare starts from registers. A seed's units are 24 cycles
-  apart and every register of the pipeline holds in a stall, so the values selected at the cost edge are those that
-  the decision edge would select. An assertion in the step control checks it in every simulation.
-- Validity test. The tile width in superblocks and the row base of the active superblock row are loaded with the
-  other check registers in the prepare stage, so the test starts after the multiply.
-
-The cost adder and the compare use the parallel-prefix structures of the reference documents only where the trial
-layouts show a gain: a Kogge-Stone network with its fanout bounded to two ("Advanced Parallel Prefix Adder Based on
-Kogge-Stone Architecture", section 3) or a split carry chain ("Design of a 32-bit Fast Adder for Short Vectors",
-section 4).
+  stage's slot and held beside ``cost_held``, so the compare starts from registers. A slot writes these values
+  only at its own update edges, which come one edge after a unit's decision edge and 24 edges apart, and every
+  register of the pipeline holds in a stall, so the values selected at the cost edge are those that the decision
+  edge would select. An assertion in the step control checks it in every simulation.
+- Compare tree, comparators. Written as plain operators, the compare against the center cost became a chain of
+  seven OA332 gates. Each of the 23-bit comparisons is written as a parallel-prefix carry of ``a - b``, with the
+  Sklansky tree that underlies "Design of a 32-bit Fast Adder for Short Vectors" (section 4). A Kogge-Stone tree with
+  its fanout bounded to two ("Advanced Parallel Prefix Adder Based on Kogge-Stone Architecture", section 3) gained
+  about as much on the trial layouts, for 2,006 more cells, and the Sklansky tree took 863 cells fewer than the plain
+  operators. The cost adder keeps the plain operator, since the cost sums stage holds 50 to 80 ps without a prefix
+  form.
+- Validity test. The tile width in superblocks, the row base of the active superblock row and the row base of the
+  row above are loaded with the other check registers in the prepare stage, so the test starts after the multiply.
+  The intake's legality check, which shares the vector check, takes the tile width as before and does not use the
+  readiness output.
 
 Clock tree and port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,13 +515,23 @@ leg ahead of each load mux, and the link valid inputs, whose paths meet hold wit
 Margins and stages
 ~~~~~~~~~~~~~~~~~~
 
+Once the tree is built, the scan chains are stitched again in its order within each chain's own flops, by the rules
+of release 1.2's scan stage: the flops of one leaf net follow each other, the next leaf net is chosen by clock
+arrival, and a long link gets a buffer beside its launching flop. Chains 0 to 14 stay within 10% of each other and
+chain 15 holds the ring domain alone. The shift links then need almost no hold delay before routing.
+
 The tree and routing stages repair setup with a 15 ps margin and hold with 5 ps on the layout tool's estimates.
 Every post-route stage times the layout on the open extractor's parasitics with the margins of the previous section
 (5 ps setup, 4 ps hold), and so do the grade's skew and stall-path checks. After routing, the stages are: setup and
-hold repair, the scan chains stitched again in the clock tree's order within each chain's flops (16 chains within
-10%, the ring domain alone on chain 15), every hold cell removed and hold repair at the margin, threshold swaps
-from SLVT to LVT, and downsizing. Synthesis maps to LVT only, so SLVT comes from repair alone, and the threshold
-stage returns it where slack allows. The routed-layout check holds the SLVT share to 25%.
+hold repair with the port buffers sized again, every hold cell removed and hold repair at the margin, threshold swaps
+from SLVT to LVT, downsizing, and a last stage for skew and electrical limits. That stage takes the leaf buffer at
+the capture end of the worst timed pair one size down while the pair is charged over 55 ps at SS and the leaf's
+slew stays under 50 ps, since the tree builder gave the row-select registers' clock gate one buffer level more than
+its neighbours and their pairs into the segment registers reached 60.9 ps (run R31). It then repairs slew and
+capacitance with a 5% margin on the Liberty limits, since the downsizing left one driver 5.6 ps over its 320 ps
+limit at SS in sign-off run R30. Synthesis maps to LVT only,
+so SLVT comes from repair alone, and the threshold stage returns it where slack allows. The routed-layout check holds
+the SLVT share to 25%.
 
 Floorplan and power grid are those of the 1.41 GHz grade. The window read and bank input paths set the macro
 placement, and the trial's window read class passed at +8.6 ps with it. The grade's routing reports 13 congestion
