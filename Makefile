@@ -549,10 +549,10 @@ hotspot:
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 
 # hand-off views from the final database, each corner's timing model in a session of its own
-handoff-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+handoff-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(if $(GRADE),$(CHECK_SPEF))
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	$(LAYOUT_RUN) -log $(BUILD)/handoff_views.log flow/handoff_views.tcl > /dev/null \
+	$(if $(GRADE),HANDOFF_SPEF=$(CHECK_SPEF)) $(LAYOUT_RUN) -log $(BUILD)/handoff_views.log flow/handoff_views.tcl > /dev/null \
 		|| { tail -5 $(BUILD)/handoff_views.log; exit 1; }
 	$(LAYOUT_RUN) -log $(BUILD)/scan_description.log flow/scan_description.tcl > /dev/null \
 		|| { tail -5 $(BUILD)/scan_description.log; exit 1; }
@@ -577,6 +577,7 @@ define check_views
 		|| { status=1; tail -3 $(BUILD)/check_views_layout.log; }; \
 	grep -E "^[a-z-]+ +(pass|FAIL)|check:" $(BUILD)/check_views_layout.log; \
 	python3 flow/check_scan_description.py $(HANDOFF_DIR)/$(TOP)_scan.def $(HANDOFF_DIR)/$(TOP).v || status=1; \
+	$(if $(GRADE),python3 flow/compare_lef.py $(DUPLICATES_BUILD)/handoff/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1;) \
 	for corner in slow fast; do \
 		CHECK_SIDE=block CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/check_views_timing.tcl \
 			> $(BUILD)/check_views_block_$$corner.log 2>&1 || status=1; \
@@ -601,6 +602,14 @@ endef
 
 check-views:
 	$(check_views)
+
+# The grade's abstract is held to release 1.1's, whose views are written first.
+ifneq ($(GRADE),)
+.PHONY: duplicates-handoff-views
+duplicates-handoff-views:
+	$(MAKE) --no-print-directory GRADE= ECO=1 BUILD=$(DUPLICATES_BUILD) handoff-views
+check-views handoff: duplicates-handoff-views
+endif
 
 handoff: handoff-views
 	$(check_views)

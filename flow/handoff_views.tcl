@@ -15,12 +15,18 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $handoff/$top.v
 
 # parasitics
-# The layout tool's extraction options (EXTRACT_OPTIONS) keep the via resistance, which its plain extraction leaves
-# out of the SPEF, and ground the couplings at their full value.
-extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
-# The kit has one set of extraction rules, so the slow and the fast SPEF are the same extraction.
-write_spef $handoff/${top}_SS.spef
-write_spef $handoff/${top}_FF.spef
+# The kit has one set of extraction rules, so the slow and the fast SPEF are the same extraction. A layout that its
+# stages timed on the open extractor's parasitics (HANDOFF_SPEF) hands those on.
+if {[info exists ::env(HANDOFF_SPEF)]} {
+    file copy -force $::env(HANDOFF_SPEF) $handoff/${top}_SS.spef
+    file copy -force $::env(HANDOFF_SPEF) $handoff/${top}_FF.spef
+} else {
+    # The layout tool's extraction options (EXTRACT_OPTIONS) keep the via resistance, which its plain extraction
+    # leaves out of the SPEF, and ground the couplings at their full value.
+    extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
+    write_spef $handoff/${top}_SS.spef
+    write_spef $handoff/${top}_FF.spef
+}
 
 # abstract
 # The M8 straps become supply pins beside the M9 ones. Their shapes and the vias that reach them leave the
