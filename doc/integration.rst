@@ -492,6 +492,92 @@ The chains keep their flops, lengths and ports, and their order is new. The hand
 chain's flops in shift order and its polarity, and must replace release 1.1's. Chains 5, 6 and 13 now shift in
 phase and chain 7 inverts, so that chains 0, 5, 6, 13 and 15 are in phase and the others invert.
 
+The 1.55 GHz grade
+------------------
+
+The grade is a second implementation of release 1.1's function at a ``clk`` period of 645 ps, built from the RTL
+with its own change on top of release 1.1's (``make GRADE=fast``). Its outline, ports and pin placement are those
+of releases 1.1 and 1.2, so the chip can place either grade in the same spot: the grade's LEF has the same size,
+298.08 x 186.30 um, and the same 517 pins, each on the same layer with the same shapes as release 1.1's
+(``flow/compare_lef.py``, run R32). Everything inside the outline is the grade's own. The ring and scan clocks, the
+corners, the uncertainty, the skew budget and every port budget as a share of the period are unchanged, and so are
+the register map, the resets and the interface behavior.
+
+===========  ============  ==========  ==========  =============================================
+clock        port          functional  scan shift  mean arrival at the registers, SS and FF (R32)
+===========  ============  ==========  ==========  =============================================
+core         ``clk``       645 ps      10 ns       286 ps, 178 ps
+ring         ``ring_clk``  10 ns       10 ns       74 ps, 45 ps
+===========  ============  ==========  ==========  =============================================
+
+===================  ============  ===========  =============  =========================
+link                 clock         outside      outside, ps    inside, ps
+===================  ============  ===========  =============  =========================
+seed, source         ``clk``       40%          258.0          387.0
+reconstruction       ``clk``       45%          290.3          354.8
+mode decision        ``clk``       65%          419.3          225.8
+ring                 ``ring_clk``  50%          5,000          5,000
+scan ports, shift    both clocks   50%          5,000          5,000
+===================  ============  ===========  =============  =========================
+
+The mode decision outputs must therefore leave the block within 225.8 ps, and the chip's mode decision block has
+22 ps less for ``md_valid`` and ``md_data`` than at 709 ps. Minimum delays stay at zero.
+
+The worst port slack of each group in the grade's Liberty views, with port delays at 0 from the clock edge at the
+port as in the view check, against release 1.2's views (run R25):
+
+=================  ===========  ===========  ===========  ===========
+port               setup SS,    setup SS,    hold FF,     hold FF,
+                   release 1.2  grade        release 1.2  grade
+=================  ===========  ===========  ===========  ===========
+``seed_valid``     +625.4 ps    +573.0 ps    -141.3 ps    -129.9 ps
+``seed_data``      +713.6 ps    +618.4 ps    -148.1 ps    -138.8 ps
+``src_valid``      +612.8 ps    +563.9 ps    -133.5 ps    -137.2 ps
+``src_data``       +768.2 ps    +669.3 ps    -158.9 ps    -141.1 ps
+``rec_valid``      +636.3 ps    +607.9 ps    -144.0 ps    -134.1 ps
+``rec_addr``       +750.6 ps    +690.7 ps    -151.5 ps    -139.2 ps
+``rec_data``       +716.4 ps    +667.3 ps    -156.4 ps    -137.0 ps
+``rec_ptr``        +677.6 ps    +626.0 ps    -144.7 ps    -117.0 ps
+``md_ready``       +794.1 ps    +726.5 ps    -151.1 ps    -150.3 ps
+``seed_ready``     +87.8 ps     +34.2 ps     +260.9 ps    +237.0 ps
+``src_ready``      +60.2 ps     +37.4 ps     +251.5 ps    +249.4 ps
+``md_valid``       +205.5 ps    +187.3 ps    +233.7 ps    +212.0 ps
+``md_data``        +238.7 ps    +198.1 ps    +215.8 ps    +203.7 ps
+``scan_out``       +100.9 ps    +112.4 ps    +103.5 ps    +103.2 ps
+=================  ===========  ===========  ===========  ===========
+
+The ring ports keep more than 9 ns of setup slack. The grade's inputs carry their hold delay in their own port
+buffers (hold-buffer cells on 335 ports), so the hold at most input pins improved by 9 to 28 ps at FF, while
+``src_valid``, whose buffer stayed fast, lost 3.7 ps. The view check
+found the grade's SS model 5.6 ps optimistic on the setup of ``src_valid`` and its FF model 2.8 ps pessimistic on
+its hold, against the 2.0 ps that the check allows, and this stands open (``signoff/pending``). The chip should
+take ``src_valid``'s setup from the netlist and SPEF, or allow 6 ps on it.
+
+==============================  ===============  ===============
+figure                          release 1.2      grade
+==============================  ===============  ===============
+clock                           709 ps           645 ps
+power, TT, sustained workload   159.51 mW        175.90 mW
+leakage, TT                     2.313 mW         2.357 mW
+cell area                       11,515.5 um2     11,700.1 um2
+static drop, VDD and VSS        1.94%, 2.18%     2.08%, 2.34%
+blocks per second, sustained    2.21 million     2.43 million
+cycles per block, sustained     637.1            637.0
+blocks per second, duplicates   2.61 million     2.87 million
+cycles per block, duplicates    539.9            539.6
+==============================  ===============  ===============
+
+The macro power in the grade's figures is the specification's estimate scaled by the clock ratio, 1.98 mW for each
+window bank and 1.10 mW for the source buffer. The throughput figures come from the testbench at the grade's
+period, with the grade's RTL (run R32). The grade keeps every cycle figure of release 1.1 but for the ring's
+events, which fall on other core cycles at the shorter period: the sustained workload takes 1,722 stall cycles
+where it took 1,728, and 637.0 cycles per block where it took 637.1. Release 1.1's RTL at 645 ps gives the same
+figures.
+
+The grade's scan chains hold 707 or 708 flops on chains 0 to 14 and 298 on chain 15, stitched in the clock tree's
+order, and the hand-off's scan description gives their order and polarity: chains 1, 2, 4, 9, 11, 12, 14 and 15
+shift in phase and the others invert.
+
 Not checked
 -----------
 

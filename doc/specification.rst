@@ -445,23 +445,23 @@ share of the 64 ps that lies inside the block: 38 ps for the seed and source lin
 link and 22 ps for the mode decision link. The table takes each class's worst sign-off slack on release 1.1's layout
 (run R20, on the parasitics of R19) and subtracts that loss, which is what the same netlist would give at 645 ps.
 
-======================  ============  ===========  ========================================================
+======================  ============  ============  ========================================================
 class                   slack at      same netlist  change in the grade
                         709 ps        at 645 ps
-======================  ============  ===========  ========================================================
-rest of the core        +19.9 ps      -44.1 ps     aligner controls duplicated, seed legality as synthesized
-lane datapath           +30.5 ps      -33.5 ps     synthesized at 645 ps
-validity test           +30.7 ps      -33.3 ps     tile width in superblocks and row base taken out of it
-compare tree            +41.0 ps      -23.0 ps     slot selection moved into the cost sums stage
-reconstruction link     +28.0 ps      -7.2 ps      hold delay in the data ports' buffers
-source link             +33.7 ps      -4.7 ps      hold delay in the data ports' buffers
-cost sums               +61.2 ps      -2.8 ps      synthesized at 645 ps, takes the slot selection
-mode decision in        +21.9 ps      -0.5 ps      synthesized at 645 ps
+======================  ============  ============  ========================================================
+rest of the core        +19.9 ps      -44.1 ps      aligner controls duplicated, seed legality as synthesized
+lane datapath           +30.5 ps      -33.5 ps      synthesized at 645 ps
+validity test           +30.7 ps      -33.3 ps      tile width in superblocks and row base taken out of it
+compare tree            +41.0 ps      -23.0 ps      slot selection moved into the cost sums stage
+reconstruction link     +28.0 ps      -7.2 ps       hold delay in the data ports' buffers
+source link             +33.7 ps      -4.7 ps       hold delay in the data ports' buffers
+cost sums               +61.2 ps      -2.8 ps       synthesized at 645 ps, takes the slot selection
+mode decision in        +21.9 ps      -0.5 ps       synthesized at 645 ps
 seed link               +52.5 ps      +14.1 ps
 bank inputs             +95.5 ps      +31.5 ps
 mode decision out       +57.3 ps      +34.9 ps
 window read             +121.8 ps     +57.8 ps
-======================  ============  ===========  ========================================================
+======================  ============  ============  ========================================================
 
 Synthesis at 645 ps maps the deep stages for delay and takes back most of the shortfall by itself. A trial of
 release 1.1's RTL synthesized at 645 ps and laid out with release 1.0's scripts (run R27, timed after routing on

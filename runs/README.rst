@@ -61,8 +61,30 @@ R25  final chain,        bdf3cd1    +5.8    0       +7.5     -         0    11,5
 R26  make signoff of     8ab7018    +5.8    0       +7.5     -         0    11,516    71,600  ``release_1_2.rst``
      three releases,
      release
+R27  grade trial,        01b88e5    -71.4   -       -        -         0    -         74,570  ``grade.rst``
+     release 1.1's RTL
+     at 645 ps, route
+R28  grade's first       bbb39ac    -1.6    -       +4.1     -         0    12,050    74,570  ``grade.rst``
+     flow, stopped at
+     scan stage
+R29  trial layouts of    -          -       -       -        -         -    -         73,025  ``grade.rst``
+     the RTL changes
+R30  grade, whole        -          +5.8    0       +7.3     -         0    11,767    74,499  ``grade.rst``
+     sign-off, failed
+     on one slew
+R31  grade, final RTL,   0e7a8b6    +4.9    0       +3.6     -         0    11,700    72,525  ``grade.rst``
+     whole sign-off,
+     skew 60.9 ps
+R32  grade, skew step,   321d96c    +4.9    0       +5.1     -         0    11,700    72,525  ``grade.rst``
+     whole sign-off,
+     record
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
 (from R8 before), and later runs are held to its figures. Its rows named ``epazote_ibc_eco`` are those of the ECO
 configuration, from run R17, and those named ``epazote_ibc_power`` release 1.2's, from run R25.
+
+Runs R27 to R32 are those of the 1.55 GHz grade at 645 ps (``signoff/epazote_ibc_fast.toml``), whose rows in
+``runs/signoff.csv`` are named ``epazote_ibc_fast``, from run R32. R27 and R28 read slack on the open extractor's
+parasitics after routing and in a post-route stage, R29's figures are in its record, and R30 to R32 are sign-off
+figures.

@@ -57,6 +57,40 @@ epazote_ibc_eco,setup_slack_ns,0.019937
 epazote_ibc_eco,synth_cells,71600
 epazote_ibc_eco,timed_endpoints,48176
 epazote_ibc_eco,wire_length_um,768912
+epazote_ibc_fast,bench_blocks_16x16,124
+epazote_ibc_fast,bench_blocks_8x8,122
+epazote_ibc_fast,bench_blocks_per_second,2.43378e+06
+epazote_ibc_fast,bench_cycles,163431
+epazote_ibc_fast,bench_cycles_per_block,637
+epazote_ibc_fast,bench_cycles_per_block_16x16,1120.7
+epazote_ibc_fast,bench_cycles_per_block_8x8,145.4
+epazote_ibc_fast,bench_duplicates_blocks_16x16,123
+epazote_ibc_fast,bench_duplicates_blocks_8x8,117
+epazote_ibc_fast,bench_duplicates_blocks_per_second,2.87346e+06
+epazote_ibc_fast,bench_duplicates_cycles_per_block,539.6
+epazote_ibc_fast,bench_duplicates_cycles_per_block_16x16,973.9
+epazote_ibc_fast,bench_duplicates_cycles_per_block_8x8,82.9
+epazote_ibc_fast,bench_duplicates_lane_occupancy_pct,84.3
+epazote_ibc_fast,bench_duplicates_schedule_cycles_per_block,534.3
+epazote_ibc_fast,bench_duplicates_stall_share_pct,0.98
+epazote_ibc_fast,bench_lane_occupancy_pct,94.1
+epazote_ibc_fast,bench_schedule_cycles_per_block,630
+epazote_ibc_fast,bench_stall_cycles,1722
+epazote_ibc_fast,bench_stall_share_pct,1.1
+epazote_ibc_fast,bench_turnaround_cycles,14
+epazote_ibc_fast,cell_area_um2,11700.1
+epazote_ibc_fast,core_area_um2,53458.4
+epazote_ibc_fast,die_area_um2,55532.3
+epazote_ibc_fast,excepted_endpoints,2612
+epazote_ibc_fast,exceptions,12
+epazote_ibc_fast,hold_slack_ns,0.005109
+epazote_ibc_fast,max_delays_ns,10.645
+epazote_ibc_fast,period_ns,0.645
+epazote_ibc_fast,power_mw,175.904
+epazote_ibc_fast,setup_slack_ns,0.004902
+epazote_ibc_fast,synth_cells,72525
+epazote_ibc_fast,timed_endpoints,48556
+epazote_ibc_fast,wire_length_um,739937
 epazote_ibc_power,bench_blocks_16x16,124
 epazote_ibc_power,bench_blocks_8x8,122
 epazote_ibc_power,bench_blocks_per_second,2.21398e+06
