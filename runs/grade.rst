@@ -228,3 +228,20 @@ The hand-off's view check found the Liberty model of ``src_valid`` off the block
 The block's worst path from ``src_valid`` runs through its fast port buffer, a hold cell, an AND, an OR3 and three
 full adders to ``u_source.used_words[4]``. No cause in the constraints was found (both sides read the same SPEF
 and constraints without driving cells, and the endpoint is a register). The row stands in ``signoff/pending``.
+
+CI
+--
+
+``make ci`` now runs the releases' lists and the grade's list side by side, each at eight threads, and shows both
+logs when both have ended, then the summary line of each list (release 1.2's, 1.1's and 1.0's, then the grade's).
+On a clean clone of commit 4da87d9, ``env HOME= bash .ci/run`` passed in 2,111 s (35 min 11 s), against 33 min
+47 s for the three releases alone before::
+
+    ci: 7 passed, 0 failed
+    ci: 8 passed, 0 failed
+    ci: 10 passed, 0 failed
+    ci: 8 passed, 0 failed
+    rc=0 2111 s
+
+The releases' list (release 1.0, then 1.1, then 1.2) binds the time, and the grade's flow and checks fit beside it.
+The grade's final DEF from that clone was the same byte for byte as R32's.
