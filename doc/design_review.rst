@@ -416,8 +416,9 @@ it with the kit's timing tables.
      - None needed on the measured layouts. The path is ``md_ready`` through its buffer and the queue's
        next-state logic (an inverter and an AO22) to ``u_queue.valid_out``, not pin to flop, and synthesis at
        645 ps mapped it shorter: +30.6 ps after the grade's post-route repair in trial R28, on the open extractor's
-       parasitics. Its hold delay sits ahead of the port buffer.
-     - sign-off slack of the grade's run, path table
+       parasitics, and +18.8 ps in the path table of the final layout (run R32). Its hold delay sits ahead of the
+       port buffer.
+     - sign-off slack of run R32, path table
    * - GR-2
      - The lane column split moves logic into the block stage, which is short too, so it cannot gain more than
        half the gap between the stages.

@@ -173,6 +173,13 @@ four-state check, the assertion runs (36 pass), the equivalence proof (34 s), th
 (``runs/layout_fast.png``) and the path table. ``make GRADE=fast handoff`` wrote every view; its checks passed but
 for the Liberty models of ``src_valid`` (below).
 
+The scan shift was seen to fail on a copy of the grade's netlist in which the scan input of
+``g_lane[0].u_lane.accumulators[293]``, the fifth flop of chain 1, was tied low by hand, with
+``tests/scan/run_scan_shift.sh`` on the copy::
+
+    chain  1   707 flops  in phase    773 bits checked  392 wrong
+    SCAN FAIL: 1 chains
+
 Hold cells by class, from ``make hold-cells``::
 
     hold scan shift                148  11.0%
