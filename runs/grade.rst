@@ -234,7 +234,9 @@ The hand-off's view check found the Liberty model of ``src_valid`` off the block
 
 The block's worst path from ``src_valid`` runs through its fast port buffer, a hold cell, an AND, an OR3 and three
 full adders to ``u_source.used_words[4]``. No cause in the constraints was found (both sides read the same SPEF
-and constraints without driving cells, and the endpoint is a register). The row stands in ``signoff/pending``.
+and constraints without driving cells, and the endpoint is a register), and views written in a scratch folder from
+the layout tool's own parasitics in place of the open extractor's missed by 5.33 ps at SS, so the hand-off SPEF is
+not the cause either. The row stands in ``signoff/pending``.
 
 CI
 --
