@@ -78,6 +78,9 @@ R31  grade, final RTL,   0e7a8b6    +4.9    0       +3.6     -         0    11,7
 R32  grade, skew step,   321d96c    +4.9    0       +5.1     -         0    11,700    72,525  ``grade.rst``
      whole sign-off,
      record
+R33  make signoff of     e9ae7d4    +4.9    0       +5.1     -         0    11,700    72,525  ``grade.rst``
+     four releases,
+     release
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5

@@ -254,3 +254,30 @@ On a clean clone of commit 4da87d9, ``env HOME= bash .ci/run`` passed in 2,111 s
 
 The releases' list (release 1.0, then 1.1, then 1.2) binds the time, and the grade's flow and checks fit beside it.
 The grade's final DEF from that clone was the same byte for byte as R32's.
+
+R33: the release run of release 1.3
+-----------------------------------
+
+From a clean checkout of the release commit e9ae7d4, with the tools and nothing else of the machine's, ``make
+signoff`` first and then ``signoff run signoff/epazote_ibc_fast.toml --release`` on the layout that it built, in
+that order. ``make signoff`` built the grade's layout beside the releases' lists and ran the grade's list after
+theirs, and passed in 7,953 s (2 h 13 min)::
+
+    SIGNOFF PASS epazote_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: 14 passed, 0 failed
+    make signoff rc=0 7953 s
+
+Each list's summary line read 0 failed. The final DEFs of releases 1.0, 1.1 and 1.2 came out byte for byte as at
+their releases (``e8fbacc0``, ``9ea093e2``, ``f6bcfa52``), and the grade's as in R32 (``439e6425``), so the
+grade's whole sign-off inside ``make signoff`` held R32's recorded figures. The release run then passed in
+1,028 s, with the figures held to R32's record::
+
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS epazote_ibc_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release rc=0 1028 s
+
+``make GRADE=fast handoff`` is not part of ``make signoff`` and was not run in this checkout. Its view check stands
+as in R32, with the row in ``signoff/pending``.
