@@ -10,20 +10,30 @@ SDC := constraints/$(TOP).sdc
 # final database, from the same sources and netlist. Release 1.0's rules stay as they were.
 # GRADE=fast builds the 1.55 GHz grade, a new implementation from release 1.1's sources with the grade's own change
 # applied on top, through every stage of the flow from synthesis, in its own build folder and at a 645 ps period.
+# GRADE=spare builds release 1.4's base, the same sources implemented again with spare cells, and ECO=3 the
+# metal-only ECO on that base's final database.
 ECO ?= 0
 GRADE ?=
 RELEASE_BUILD := build/$(TOP)
 DUPLICATES_BUILD := build/$(TOP)_eco
+SPARE_BUILD := build/$(TOP)_spare
 ifneq ($(GRADE),)
-ifneq ($(GRADE)$(ECO),fast0)
-$(error GRADE is fast or empty, and the grade has no ECO mode)
+ifeq ($(filter fast0 spare0,$(GRADE)$(ECO)),)
+$(error GRADE is fast, spare or empty, and a grade has no ECO mode)
 endif
-BUILD ?= build/$(TOP)_fast
+BUILD ?= build/$(TOP)_$(GRADE)
 SOURCE := $(BUILD)/src/
-CONFIG := $(TOP)_fast
-DESIGN_JSON := grade/design.json
+CONFIG := $(TOP)_$(GRADE)
+DESIGN_JSON := $(GRADE:fast=grade)/design.json
 SDC := constraints/$(TOP)_fast.sdc
 PATCHES := eco/drop_duplicates.patch grade/fast.patch
+else ifeq ($(ECO),3)
+BUILD ?= build/$(TOP)_metal
+SOURCE := $(BUILD)/src/
+CONFIG := $(TOP)_metal
+DESIGN_JSON := eco/metal_design.json
+SDC := constraints/$(TOP)_fast.sdc
+PATCHES := eco/drop_duplicates.patch grade/fast.patch eco/keep_duplicates.patch
 else ifeq ($(ECO),1)
 BUILD ?= $(DUPLICATES_BUILD)
 SOURCE := $(BUILD)/src/
@@ -60,8 +70,12 @@ PLACE_FILES := flow/place.tcl flow/scan_stitch.tcl
 ifeq ($(GRADE),)
 CTS_FILES := flow/cts.tcl
 ROUTE_FILES := flow/route.tcl
-else
+else ifeq ($(GRADE),fast)
 CTS_FILES := grade/cts.tcl grade/scan_order.tcl grade/port_buffers.tcl
+ROUTE_FILES := grade/route.tcl
+else
+PLACE_FILES := spare/place.tcl spare/spares.tcl flow/scan_stitch.tcl
+CTS_FILES := spare/cts.tcl grade/scan_order.tcl grade/port_buffers.tcl
 ROUTE_FILES := grade/route.tcl
 endif
 ECO_FILES := flow/eco.tcl
@@ -152,7 +166,7 @@ $(BUILD)/place.sum: $(BUILD)/floorplan.sum FORCE
 	$(call content_sum,$< $(FLOW_COMMON) $(PLACE_FILES),$(LAYOUT_VERSION))
 
 $(BUILD)/3_place.odb: $(BUILD)/place.sum $(BUILD)/2_floorplan.odb
-	$(LAYOUT_RUN) -log $(BUILD)/place.log flow/place.tcl > /dev/null
+	$(LAYOUT_RUN) -log $(BUILD)/place.log $(firstword $(PLACE_FILES)) > /dev/null
 
 place: $(BUILD)/3_place.odb
 

@@ -1,0 +1,135 @@
+# spare cell clusters
+# Each cluster holds the kinds that a control bit or a small datapath fix needs. The inputs are tied low through
+# the cluster's own tie cell. The flops are clocked by clk and go into the tree like any register, with D tied
+# low, so that an ECO can take one without a new clock branch.
+set spare_kinds {
+    dff   DFFHQNx1_ASAP7_75t_L 3
+    inv   INVx1_ASAP7_75t_L    2
+    buf   BUFx2_ASAP7_75t_L    1
+    nand2 NAND2x1_ASAP7_75t_L  2
+    nor2  NOR2x1_ASAP7_75t_L   2
+    and2  AND2x2_ASAP7_75t_L   1
+    or2   OR2x2_ASAP7_75t_L    1
+    ao22  AO22x1_ASAP7_75t_L   1
+    aoi22 AOI22x1_ASAP7_75t_L  1
+    ao21  AO21x1_ASAP7_75t_L   1
+    oa21  OA21x2_ASAP7_75t_L   1
+    xor2  XOR2x1_ASAP7_75t_L   1
+}
+set spare_reach 25.0
+set spare_columns 10
+set spare_rows 7
+
+# places where cells may stand, as row boxes in um
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+proc nearest_row_point {x y} {
+    set best ""
+    set best_distance 1e9
+    foreach box $::row_boxes {
+        lassign $box x0 y0 x1 y1
+        set px [expr {min(max($x, $x0 + 2.0), $x1 - 2.0)}]
+        set py [expr {($y0 + $y1) / 2.0}]
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$x1 - $x0 >= 6.0 && $distance < $best_distance} {
+            set best_distance $distance
+            set best [list $px $py]
+        }
+    }
+    return $best
+}
+
+proc farthest_row_point {clusters} {
+    set worst ""
+    set worst_distance 0.0
+    foreach box $::row_boxes {
+        lassign $box x0 y0 x1 y1
+        set y [expr {($y0 + $y1) / 2.0}]
+        for {set x $x0} {$x <= $x1} {set x [expr {$x + 1.0}]} {
+            set nearest 1e9
+            foreach cluster $clusters {
+                set nearest [expr {min($nearest, hypot([lindex $cluster 0] - $x, [lindex $cluster 1] - $y))}]
+            }
+            if {$nearest > $worst_distance} {
+                set worst_distance $nearest
+                set worst [list $x $y]
+            }
+        }
+    }
+    return [list $worst $worst_distance]
+}
+
+# cluster grid over the core, each point moved onto the nearest row
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set pitch_x [expr {([$core xMax] - [$core xMin]) / double($dbu) / $spare_columns}]
+set pitch_y [expr {([$core yMax] - [$core yMin]) / double($dbu) / $spare_rows}]
+set clusters {}
+for {set column 0} {$column < $spare_columns} {incr column} {
+    for {set row 0} {$row < $spare_rows} {incr row} {
+        set point [nearest_row_point [expr {$core_x0 + ($column + 0.5) * $pitch_x}] \
+            [expr {$core_y0 + ($row + 0.5) * $pitch_y}]]
+        if {[lsearch -exact $clusters $point] < 0} {
+            lappend clusters $point
+        }
+    }
+}
+
+# Points moved off the macros leave gaps beside them, so clusters are added where a row is farther than the reach.
+while {1} {
+    lassign [farthest_row_point $clusters] worst worst_distance
+    if {$worst_distance <= $spare_reach} break
+    lappend clusters [nearest_row_point {*}$worst]
+}
+puts "spares: [llength $clusters] clusters at a pitch of [format %.1f $pitch_x] x [format %.1f $pitch_y] um,\
+    farthest row point [format %.1f $worst_distance] um from a cluster"
+
+# cells of each cluster, side by side from the cluster point, then legalized with the rest
+set clock_net [[$block findBTerm clk] getNet]
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spare_count 0
+set index 0
+foreach cluster $clusters {
+    lassign $cluster cluster_x cluster_y
+    set low [odb::dbNet_create $block spare_c${index}_low]
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_c${index}_tielo]
+    [$tie findITerm L] connect $low
+    set cells [list $tie]
+    foreach {kind master count} $spare_kinds {
+        for {set copy 0} {$copy < $count} {incr copy} {
+            set inst [odb::dbInst_create $block [$db findMaster $master] spare_c${index}_${kind}_$copy]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    if {[$iterm isClocked]} {
+                        $iterm connect $clock_net
+                    } else {
+                        $iterm connect $low
+                    }
+                }
+            }
+            lappend cells $inst
+            incr spare_count
+        }
+    }
+    set x [expr {round(($cluster_x - 4.0) * $dbu)}]
+    set y [expr {round($cluster_y * $dbu) - $site_height / 2}]
+    set offset 0
+    foreach inst $cells {
+        $inst setLocation [expr {$x + $offset}] $y
+        $inst setPlacementStatus PLACED
+        set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+        if {![string match *_dff_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    $low setDoNotTouch 1
+    incr index
+}
+global_connect
+puts "spares: $spare_count spare cells and [llength $clusters] tie cells"
