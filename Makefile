@@ -51,6 +51,8 @@ SOURCE :=
 CONFIG := $(TOP)
 DESIGN_JSON := design.json
 endif
+# releases at 645 ps, timed on the open extractor's parasitics and held to release 1.1's abstract
+LATE := $(GRADE)$(filter 3,$(ECO))
 RTL_FILES ?= $(addprefix $(SOURCE),$(filter-out rtl/macros/% rtl/ibc_clock_gate.v rtl/ibc_reset_sync.v,$(shell cat rtl/files.f))) \
 	flow/ibc_clock_gate.v flow/ibc_reset_sync.v
 
@@ -224,6 +226,33 @@ endif
 
 eco: $(BUILD)/6_final.odb
 
+else ifeq ($(ECO),3)
+# Release 1.4's metal-only ECO maps the patched RTL's new logic onto spare cells of the base's final database,
+# moves the ring registers' clock pins, and routes the changed nets alone, on M2 to M5 with the layers above held.
+# Its tap nets are timed on the open extractor's parasitics of the base, as the base's stages timed it.
+.PHONY: base-database
+base-database:
+	$(MAKE) --no-print-directory GRADE=spare ECO=0 BUILD=$(SPARE_BUILD) eco $(SPARE_BUILD)/6_final.spef
+
+METAL_LAYERS := M2-M5
+METAL_ECO_FILES := eco/metal_eco.tcl eco/find_nets.py eco/cone_edit.py eco/keep_taps.txt eco/keep_check.txt \
+	eco/keep_gates.txt eco/metal_route.tcl eco/metal_compare.py
+$(BUILD)/eco.sum: $(BUILD)/synth.sum base-database FORCE
+	$(call content_sum,$< $(SPARE_BUILD)/6_final.def $(SPARE_BUILD)/6_final.spef $(FLOW_COMMON) $(METAL_ECO_FILES),$(LAYOUT_VERSION) $(METAL_LAYERS))
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.sum $(NETLIST)
+	METAL_START=$(abspath $(SPARE_BUILD))/6_final.odb METAL_SPEF=$(abspath $(SPARE_BUILD))/6_final.spef \
+		METAL_OUTPUT=$(BUILD_DIR)/7_connect $(LAYOUT_RUN) -log $(BUILD)/metal_connect.log eco/metal_eco.tcl > /dev/null \
+		|| { rm -f $@; tail -20 $(BUILD)/metal_connect.log; exit 1; }
+	@grep "^metal eco:" $(BUILD)/metal_connect.log
+	STAGE_INPUT=$(BUILD_DIR)/7_connect.odb STAGE_OUTPUT=$(BUILD_DIR)/6_final METAL_ROUTE_NETS=$(BUILD_DIR)/7_connect.nets \
+		METAL_ROUTE_LAYERS=$(METAL_LAYERS) METAL_ROUTE_BASE=$(abspath $(SPARE_BUILD))/6_final.def \
+		$(LAYOUT_RUN) -log $(BUILD)/metal_route.log eco/metal_route.tcl > /dev/null \
+		|| { rm -f $@; tail -20 $(BUILD)/metal_route.log; exit 1; }
+	@grep "^metal route:" $(BUILD)/metal_route.log
+
+eco: $(BUILD)/6_final.odb
+
 else ifeq ($(ECO),1)
 # release 1.0's final database, which the ECO starts from
 .PHONY: release-database
@@ -303,23 +332,34 @@ check-floorplan: $(BUILD)/6_final.odb
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
 ifeq ($(ECO),1)
 CHECK_LOGS := eco.log
+else ifeq ($(ECO),3)
+CHECK_LOGS := metal_connect.log metal_route.log
 else
 CHECK_LOGS := $(foreach stage,$(RECOVER_STAGES),recover_$(stage).log)
 endif
 endif
 
+# The base's spares, and on the ECO's layout the spares that it took, are held to the plan.
+ifneq ($(filter spare,$(GRADE))$(filter 3,$(ECO)),)
+check-floorplan: check-spares
+.PHONY: check-spares
+check-spares: $(BUILD)/6_final.odb
+	CHECK_DEF=$(BUILD_DIR)/6_final.def $(if $(filter 3,$(ECO)),CHECK_SPARES_TAKEN="$$(cat $(BUILD_DIR)/metal_taken.txt)") \
+		$(LAYOUT_RUN) spare/check_spares.tcl | grep -E "^[a-z-]+ +(pass|FAIL)|check:"
+endif
+
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
 
-# Release 1.2 and the grade are timed on the open extractor's parasitics, as their post-route stages judged them.
-ifneq ($(filter 2,$(ECO))$(GRADE),)
+# Releases 1.2 to 1.4 are timed on the open extractor's parasitics, as their post-route stages judged them.
+ifneq ($(filter 2 3,$(ECO))$(GRADE),)
 CHECK_SPEF := $(BUILD_DIR)/6_final.spef
 $(CHECK_SPEF): $(BUILD)/6_final.odb eco/open_extract.tcl
 	OPEN_EXTRACT_DEF=$(BUILD_DIR)/6_final.def OPEN_EXTRACT_SPEF=$@ openroad -no_splash -exit eco/open_extract.tcl \
 		> $(BUILD)/open_extract.log 2>&1 || { rm -f $@; tail -5 $(BUILD)/open_extract.log; exit 1; }
 CHECK_ROUTE_ENV := CHECK_SPEF=$(CHECK_SPEF)
 endif
-ifneq ($(GRADE),)
+ifneq ($(filter 3,$(ECO))$(GRADE),)
 CHECK_CORNER_ENV := CHECK_SPEF=$(CHECK_SPEF)
 endif
 
@@ -340,7 +380,7 @@ scan-shift: $(BUILD)/6_final.odb
 
 .PHONY: skew
 # core clock skew at each corner, in a session of its own
-skew: $(BUILD)/6_final.odb $(if $(GRADE),$(CHECK_SPEF))
+skew: $(BUILD)/6_final.odb $(if $(CHECK_CORNER_ENV),$(CHECK_SPEF))
 	@status=0; \
 	for corner in slow fast; do \
 		$(CHECK_CORNER_ENV) CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/skew.tcl > $(BUILD)/skew_$$corner.log 2>&1 || status=1; \
@@ -351,7 +391,7 @@ skew: $(BUILD)/6_final.odb $(if $(GRADE),$(CHECK_SPEF))
 
 .PHONY: stall-paths
 # paths from the registered stall causes at the slow corner
-stall-paths: $(BUILD)/6_final.odb $(if $(GRADE),$(CHECK_SPEF))
+stall-paths: $(BUILD)/6_final.odb $(if $(CHECK_CORNER_ENV),$(CHECK_SPEF))
 	$(CHECK_CORNER_ENV) CHECK_CORNER=slow $(LAYOUT_RUN) flow/stall_paths.tcl > $(BUILD)/stall_paths.log 2>&1 \
 		|| { grep -E "^u_stall|^cause|^stall|rror" $(BUILD)/stall_paths.log; exit 1; }
 	@grep -E "^u_stall|^cause|^stall" $(BUILD)/stall_paths.log
@@ -363,9 +403,12 @@ ifeq ($(ECO),2)
 HOLD_CELLS_MAX ?= 2841
 LEAKAGE_MAX_UW ?= 1182.0
 endif
-# the grade's bound, release 1.2's count of 1,755 hold cells (run R25)
-ifneq ($(GRADE),)
+# the grade's bound, release 1.2's count of 1,755 hold cells (run R25), and release 1.4's, release 1.3's count of
+# 1,346 (run R32)
+ifeq ($(GRADE),fast)
 HOLD_CELLS_MAX ?= 1755
+else ifneq ($(filter spare,$(GRADE))$(filter 3,$(ECO)),)
+HOLD_CELLS_MAX ?= 1346
 endif
 
 .PHONY: hold-cells
@@ -563,10 +606,10 @@ hotspot:
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 
 # hand-off views from the final database, each corner's timing model in a session of its own
-handoff-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(if $(GRADE),$(CHECK_SPEF))
+handoff-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(if $(LATE),$(CHECK_SPEF))
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	$(if $(GRADE),HANDOFF_SPEF=$(CHECK_SPEF)) $(LAYOUT_RUN) -log $(BUILD)/handoff_views.log flow/handoff_views.tcl > /dev/null \
+	$(if $(LATE),HANDOFF_SPEF=$(CHECK_SPEF)) $(LAYOUT_RUN) -log $(BUILD)/handoff_views.log flow/handoff_views.tcl > /dev/null \
 		|| { tail -5 $(BUILD)/handoff_views.log; exit 1; }
 	$(LAYOUT_RUN) -log $(BUILD)/scan_description.log flow/scan_description.tcl > /dev/null \
 		|| { tail -5 $(BUILD)/scan_description.log; exit 1; }
@@ -591,7 +634,7 @@ define check_views
 		|| { status=1; tail -3 $(BUILD)/check_views_layout.log; }; \
 	grep -E "^[a-z-]+ +(pass|FAIL)|check:" $(BUILD)/check_views_layout.log; \
 	python3 flow/check_scan_description.py $(HANDOFF_DIR)/$(TOP)_scan.def $(HANDOFF_DIR)/$(TOP).v || status=1; \
-	$(if $(GRADE),python3 flow/compare_lef.py $(DUPLICATES_BUILD)/handoff/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1;) \
+	$(if $(LATE),python3 flow/compare_lef.py $(DUPLICATES_BUILD)/handoff/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1;) \
 	for corner in slow fast; do \
 		CHECK_SIDE=block CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/check_views_timing.tcl \
 			> $(BUILD)/check_views_block_$$corner.log 2>&1 || status=1; \
@@ -617,8 +660,8 @@ endef
 check-views:
 	$(check_views)
 
-# The grade's abstract is held to release 1.1's, whose views are written first.
-ifneq ($(GRADE),)
+# The abstract of a release at 645 ps is held to release 1.1's, whose views are written first.
+ifneq ($(LATE),)
 .PHONY: duplicates-handoff-views
 duplicates-handoff-views:
 	$(MAKE) --no-print-directory GRADE= ECO=1 BUILD=$(DUPLICATES_BUILD) handoff-views

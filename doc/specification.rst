@@ -537,3 +537,141 @@ Floorplan and power grid are those of the 1.41 GHz grade. The window read and ba
 placement, and the trial's window read class passed at +8.6 ps with it. The grade's routing reports 13 congestion
 markers after repair, against 2,061 on release 1.0's layout, since the grade's hold margin before routing is
 smaller.
+
+Spare cells
+-----------
+
+Release 1.4 implements the 1.55 GHz grade's RTL again, unchanged, with spare cells, so that a later functional
+change can go in through the metal and via masks alone. The base keeps the grade's die, pins, constraints and
+stages. Its spares are inserted after the timed global placement, once the tie cells of the logic have been split,
+and are legalized with the rest.
+
+Each cluster holds the kinds that a control bit or a small datapath fix needs: flops to hold state, inverters and
+a buffer, the two-input gates, and the complex gates that make an enabled register, a select or a masked term in
+one level.
+
+=====  ===================  =====  ============================================================
+kind   cell                 count  use
+=====  ===================  =====  ============================================================
+dff    DFFHQNx1             3      a new register (data in D, inverted output)
+inv    INVx1                2      polarity, inverted select
+buf    BUFx2                1      a long or heavily loaded new net
+nand2  NAND2x1              2      decode, gating
+nor2   NOR2x1               2      decode, gating
+and2   AND2x2               1      qualifier
+or2    OR2x2                1      added term
+ao22   AO22x1               1      two-way select, register load with hold
+aoi22  AOI22x1              1      select into an inverted flop output
+ao21   AO21x1               1      term added to an AND
+oa21   OA21x2               1      term masked into an OR
+xor2   XOR2x1               1      parity, inverted sense
+=====  ===================  =====  ============================================================
+
+The 17 spares of a cluster and its tie cell stand side by side in one row and span about 8 um. A change placed
+anywhere in the core should find a whole cluster within 25 um, so that the new wires stay local and a new gate adds
+a few picoseconds of wire at most. On a square grid of pitch ``p`` the farthest point lies ``p / sqrt(2)`` from a
+node, so ``p / sqrt(2)`` plus the cluster's own extent must stay under 25 um. A grid of 10 columns by 7 rows over the
+293.76 x 181.98 um core has a pitch of 29.4 x 26.0 um and a half diagonal of 19.6 um. Grid points that fall on a
+macro or its halo move onto the nearest row, so the window channels, the ring logic at the south edge and the port
+registers along the edges each have clusters of their own, and clusters are added wherever a row point is still
+farther than the reach (none were needed). 70 clusters of 17 give 1,190 spare cells and 70 tie cells, 1.5% of the
+placed cells. The floorplan check of the base (``make GRADE=spare check-floorplan``) measures, for every row point,
+the distance to the farthest corner of the nearest cluster and holds it to 25 um.
+
+Every input of a spare, other than a flop's clock, is tied low to its cluster's own TIELO cell, so each spare has a
+constant output and no switching. The tie cells and the combinational spares are marked dont_touch, so repair
+neither resizes nor removes them. The flops have no reset or scan pins. Their clock pins are on ``clk`` from the
+start, so the tree builder takes them as ordinary sinks and an ECO needs no new clock branch for a core register;
+their D pins are tied low. A flop that an ECO takes keeps its clock pin on ``clk`` for a core register, or has it
+moved to the nearest ``ring_clk`` leaf net for a ring register, and gets its D from spare gates. A register that
+needs a reset takes the synchronized reset through a gate on D, as every register of the design does. The flops
+stay out of the scan chains, both in the base and after an ECO, so an ECO's registers are not scan-tested.
+
+The spares need no exception in timing, equivalence or power. A tied input starts no timing path and an open
+output ends none, so the flops' D pins are constrained endpoints without a path. The spare flops hold a constant
+and drive nothing, so the equivalence proofs find no output or register that depends on them. In power they count
+with their leakage and, for the flops, the clock pin's internal power, which the sign-off power figure includes.
+
+The metal-only ECO
+------------------
+
+Release 1.4's ECO adds the ring control bit ``KEEP_DUPLICATES`` (``STEP_LIMIT`` bit 16) to the base through the
+metal and via masks alone. With the bit at its reset value of 0, release 1.1's duplicate-seed drop stays on and every
+figure of release 1.3 holds. With it set, every seed is refined as in release 1.0, for a chip that must match a
+software encoder bit for bit (finding CR-2 of the design review, and the interface reference's row for two seeds
+with the same vector). The bit is chosen because the locked testbench never writes it: every ``STEP_LIMIT`` write of
+the testbench carries a 16-bit field, zero-extended.
+
+The bit is staged like ``STEP_LIMIT[3:0]``, committed with the configuration set, and carried to the core as bit 38
+of the configuration transfer word, under the same four-phase handshake and qualified capture as the other 38 bits.
+The core's copy is taken into the block table entry with the other configuration fields when a block's header is
+taken, so it applies from the next header taken. In the intake, a seed equal to a lower seed of its block is dropped
+unless its entry's bit is set.
+
+============================================  ==========  ============================================================
+register                                      domain      loaded
+============================================  ==========  ============================================================
+``u_frame.keep_duplicates``                   ring_clk    by a ``STEP_LIMIT`` write; cleared by the ring reset
+``u_frame.committed_keep_duplicates``         ring_clk    by a commit; not reset
+``u_frame.config_data[38]``                   ring_clk    at the start of a configuration transfer; not reset
+``u_core.cfg_keep_duplicates``                clk         on the capture of a transfer; not reset
+``u_intake.keep_duplicates[0..3]``            clk         when the entry's header is taken
+============================================  ==========  ============================================================
+
+Logic in spare kinds
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis flattened and restructured the logic, so the nets that the new gates tap are found by function: every
+register output, input port and macro output of the base's netlist takes random values, the combinational logic is
+simulated, and a net is taken when it equals a target written from the RTL (or its inverse) in every pattern. Among
+equal nets the stage takes one with at least 40 ps of setup slack that arrives first at the spare. The new gates
+take the free spare of their kind in the cluster nearest their tap points. After the edit the stage simulates the
+changed netlist again against the patched RTL's next-state functions of the new registers, of ``a_present`` and of
+``ring_out_data[16]``, and stops when one differs. The proof is the equivalence of the final netlist with the patched
+RTL.
+
+======================================  =====  =========================================================================
+gate                                    kind   function and reason
+======================================  =====  =========================================================================
+staged bit                              dff    ring_clk; D from the write-or-hold select below
+write or hold                           aoi22  step write enable with the inverted input register bit 16, or the
+                                               register's own inverted output, in one gate
+reset                                   and2   the ring's synchronized reset clears the bit
+committed bit                           dff    ring_clk; its output carries the bit itself
+load or hold                            nor2,  loaded on a commit, held otherwise; the cluster's one aoi22 serves the
+                                        ao21   staged bit
+crossing word bit 38                    dff    ring_clk; loaded at a transfer start
+load or hold                            nand2, from the inverted transfer start, which is the only polarity with slack
+                                        oa21   near the spare
+read back                               nor2,  address-2 read select with the staged bit, ORed into ``ring_out_data[16]``
+                                        or2    ahead of its port buffer, which keeps its size
+core copy                               dff,   clk; loaded on the capture of a transfer, with an inverter for the
+                                        aoi22, entries that load the true value
+                                        inv
+table entries 0 to 3                    dff,   clk; loaded when the entry's header is taken, two through aoi22 and two
+                                        aoi22, through ao22 and an inverter, since a cluster holds one aoi22
+                                        ao22,
+                                        inv
+checked entry's bit                     or2,   the entry selected by ``check_entry``, from the inverted entry decodes,
+                                        oa21,  which have slack where the true ones lie on the compare path
+                                        and2
+duplicate mask                          and2,  the duplicate term has no net of its own: it reaches ``a_present``'s D as
+                                        ao21   three products of the compare. Each product is masked on a leg with 96 to
+                                               346 ps of slack, so no gate is added on the 15 ps compare leg
+======================================  =====  =========================================================================
+
+The ECO takes 8 flops and 24 gates from 8 clusters. The core registers keep their flops on their ``clk`` leaf nets,
+and the three ring registers' clock pins move to the nearest ``ring_clk`` leaf net, so no clock buffer is added and
+the tree of ``clk`` loses three sinks. The new flops are not on the scan chains.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The nets that change are the new gates' inputs and outputs, the tap nets that gain a load, the tie nets of the
+clusters whose spares are taken, the clock leaf nets that lose or gain a sink, and the nets of the spliced pins.
+Only these are routed again, by the stage ``eco/metal_route.tcl``: in a session of their own every other net's wiring
+becomes fixed special wiring, the changed nets are routed on M1 to M5, and their wiring is put back into the patched
+database. V5 and everything above it (M6, V6, M7, V7, M8, V8 and M9) are held, so the two upper signal layers and the
+supply mesh keep their masks. Cells, their places, fill and the supply straps are unchanged. The sign-off
+configuration of the ECO holds the base's cells and places (``base_layers``) and the layers above M5 against the base's
+final DEF.

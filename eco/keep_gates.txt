@@ -1,0 +1,53 @@
+# One row a gate: its name (a flop by its RTL register), spare kind, output net or spliced pin, and pins. A pin
+# takes a tap target (a leading ! for its inverse), another row's output, old (the spliced pin's former net), low
+# (left on the tie cell) or a clock. A flop's QN carries the register's inverse unless QN=value is given.
+
+# gate                                      kind   output            pins
+# staged bit, written with STEP_LIMIT and cleared by the ring reset
+u_ring.u_frame.keep_duplicates              dff    keep_n            D=keep_next CLK=ring_clk
+keep_select                                 aoi22  keep_select       A1=step_write A2=!in_data16 B1=!step_write B2=keep_n     # write or hold in one gate from the inverted input register
+keep_next                                   and2   keep_next         A=ring_reset_n B=keep_select
+
+# committed bit, loaded by a commit
+u_ring.u_frame.committed_keep_duplicates    dff    committed         D=committed_next CLK=ring_clk QN=value
+committed_hold                              nor2   committed_hold    A=commit B=committed
+committed_next                              ao21   committed_next    A1=commit A2=keep_n B=committed_hold                     # the cluster's one aoi22 serves the staged bit
+
+# crossing word bit 38, loaded at a transfer start
+u_ring.u_frame.config_data[38]              dff    crossing_n        D=crossing_next CLK=ring_clk
+crossing_hold                               nand2  crossing_hold     A=!config_start B=crossing_n
+crossing_next                               oa21   crossing_next     A1=!config_start A2=committed B=crossing_hold
+
+# read back at address 2
+read_keep                                   nor2   read_keep         A=!read2 B=keep_n                                       # only the inverted select exists as a net
+ring_out16                                  or2    port:ring_out_data[16]/A A=old B=read_keep                             # ahead of the port buffer, which keeps its size
+
+# core copy, loaded on the capture of a transfer
+u_ring.u_core.cfg_keep_duplicates           dff    captured_n        D=captured_next CLK=clk
+captured_next                               aoi22  captured_next     A1=config_capture A2=crossing_n B1=!config_capture B2=captured_n
+captured                                    inv    captured          A=captured_n                                             # two entries load the true value
+
+# block table, one bit an entry, loaded when the entry's header is taken
+u_intake.keep_duplicates[0]                 dff    entry_keep0_n     D=entry_next0 CLK=clk
+entry_next0                                 aoi22  entry_next0       A1=header_take0 A2=captured_n B1=!header_take0 B2=entry_keep0_n
+u_intake.keep_duplicates[1]                 dff    entry_keep1_n     D=entry_next1 CLK=clk
+entry_keep1                                 inv    entry_keep1       A=entry_keep1_n
+entry_next1                                 ao22   entry_next1       A1=header_take1 A2=captured B1=!header_take1 B2=entry_keep1 # one aoi22 a cluster, so half the entries load through ao22
+u_intake.keep_duplicates[2]                 dff    entry_keep2_n     D=entry_next2 CLK=clk
+entry_next2                                 aoi22  entry_next2       A1=header_take2 A2=captured_n B1=!header_take2 B2=entry_keep2_n
+u_intake.keep_duplicates[3]                 dff    entry_keep3_n     D=entry_next3 CLK=clk
+entry_keep3                                 inv    entry_keep3       A=entry_keep3_n
+entry_next3                                 ao22   entry_next3       A1=header_take3 A2=captured B1=!header_take3 B2=entry_keep3
+
+# the checked entry's bit, from the inverted entry decodes, which have slack where the true ones are critical
+keep_off1                                   or2    keep_off1         A=!entry1 B=entry_keep1_n
+keep_off01                                  oa21   keep_off01        A1=!entry0 A2=entry_keep0_n B=keep_off1
+keep_off3                                   or2    keep_off3         A=!entry3 B=entry_keep3_n
+keep_off23                                  oa21   keep_off23        A1=!entry2 A2=entry_keep2_n B=keep_off3
+drop_duplicates                             and2   drop_duplicates   A=keep_off01 B=keep_off23
+
+# The duplicate term has no net of its own. It reaches a_present's D as three products of the compare, and each
+# is masked on a leg with slack to spare, so that no gate is added on the compare's critical leg.
+drop_first                                  and2   pin:_118604_/C    A=old B=drop_duplicates                                  # first word's compare, ahead of the ao21 into the D gate
+drop_second                                 ao21   pin:_125650_/A1   A1=old A2=drop_duplicates B=low                          # second word's product, ao21 as an and
+drop_third                                  ao21   pin:_125649_/E    A1=old A2=drop_duplicates B=low                          # third word's product on its seed-3 leg
