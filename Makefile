@@ -34,6 +34,7 @@ CONFIG := $(TOP)_metal
 DESIGN_JSON := eco/metal_design.json
 SDC := constraints/$(TOP)_fast.sdc
 PATCHES := eco/drop_duplicates.patch grade/fast.patch eco/keep_duplicates.patch
+SOURCE_GENERATORS := eco/gen_keep_cases.py
 else ifeq ($(ECO),1)
 BUILD ?= $(DUPLICATES_BUILD)
 SOURCE := $(BUILD)/src/
@@ -116,14 +117,19 @@ ECO_HOLD_MARGIN ?= 5
 # it. The fourth argument names a script other than eco/recover_NAME.tcl.
 RECOVER_SETUP_MARGIN ?= 5
 RECOVER_HOLD_MARGIN ?= 4
+# HOLD_MISSED_ONLY=1 has the hold stage repair the ends that miss its margin and no others, and the threshold stage
+# give back swaps that take hold below it. Release 1.3's layout pads: 392 hold cells in place of 1,346 on its routed
+# database.
+HOLD_MISSED_ONLY ?=
 RECOVER_COMMON := eco/recover_common.tcl eco/open_extract.tcl $(FLOW_COMMON)
 define recover_stage
 $$(BUILD)/recover_$(1).sum: $$(BUILD)/recover_$(2).sum FORCE
-	$$(call content_sum,$$< $(or $(4),eco/recover_$(1).tcl),)
+	$$(call content_sum,$$< $(or $(4),eco/recover_$(1).tcl),$$(if $$(HOLD_MISSED_ONLY),missed))
 
 $$(BUILD)/7_$(1).odb: $$(BUILD)/recover_$(1).sum $(3)
 	STAGE_INPUT=$$(abspath $(3)) STAGE_OUTPUT=$$(BUILD_DIR)/7_$(1) RECOVER_SETUP_MARGIN=$$(RECOVER_SETUP_MARGIN) \
-		RECOVER_HOLD_MARGIN=$$(RECOVER_HOLD_MARGIN) $$(LAYOUT_RUN) -log $$(BUILD)/recover_$(1).log \
+		RECOVER_HOLD_MARGIN=$$(RECOVER_HOLD_MARGIN) $$(if $$(HOLD_MISSED_ONLY),RECOVER_HOLD_MISSED="$$(HOLD_REPAIR_MISSED)") \
+		$$(LAYOUT_RUN) -log $$(BUILD)/recover_$(1).log \
 		$(or $(4),eco/recover_$(1).tcl) > /dev/null || { rm -f $$@; tail -20 $$(BUILD)/recover_$(1).log; exit 1; }
 	@grep -E "^recover $(1): [a-z]" $$(BUILD)/recover_$(1).log
 
@@ -138,13 +144,14 @@ ifneq ($(PATCHES),)
 PATCHED_FROM := $(sort $(shell find rtl model tb tests doc -type f -not -name '*.pyc')) design.json
 
 $(BUILD)/source.sum: FORCE
-	$(call content_sum,$(PATCHES) $(PATCHED_FROM),)
+	$(call content_sum,$(PATCHES) $(PATCHED_FROM) $(SOURCE_GENERATORS),)
 
 $(SOURCE).applied: $(BUILD)/source.sum
 	rm -rf $(SOURCE)
 	mkdir -p $(SOURCE)
 	cp -r rtl model tb tests doc design.json $(SOURCE)
 	for patch in $(PATCHES); do patch -d $(SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	for generator in $(SOURCE_GENERATORS); do python3 $$generator --source $(SOURCE) > /dev/null || exit 1; done
 	touch $@
 
 .PHONY: source
@@ -417,7 +424,9 @@ HOLD_CELLS_DB ?= $(BUILD)/6_final.odb
 HOLD_CELLS_DIR ?= $(BUILD_DIR)/hold_cells
 HOLD_CELLS_MARGIN ?= $(ECO_HOLD_MARGIN)
 HOLD_CELLS_MAX ?=
-hold-cells: $(HOLD_CELLS_DB)
+# the parasitics of HOLD_CELLS_DB, where the release times its layout on the open extractor's
+HOLD_CELLS_SPEF ?= $(if $(CHECK_CORNER_ENV),$(CHECK_SPEF))
+hold-cells: $(HOLD_CELLS_DB) $(HOLD_CELLS_SPEF)
 	@mkdir -p $(HOLD_CELLS_DIR)
 	@rm -f $(HOLD_CELLS_DIR)/hold_cells*
 	@status=0; \
@@ -425,7 +434,8 @@ hold-cells: $(HOLD_CELLS_DB)
 		log=$(HOLD_CELLS_DIR)/hold_cells_$${step/:/_}.log; \
 		HOLD_CELLS_MODE=$${step%:*} HOLD_CELLS_STEP=$${step#*:} HOLD_CELLS_DB=$(abspath $(HOLD_CELLS_DB)) \
 			HOLD_CELLS_DIR=$(HOLD_CELLS_DIR) HOLD_CELLS_MARGIN=$(HOLD_CELLS_MARGIN) HOLD_CELLS_MAX=$(HOLD_CELLS_MAX) \
-			$(LAYOUT_RUN) flow/hold_cells.tcl > $$log 2>&1 || status=1; \
+			$(if $(HOLD_CELLS_SPEF),CHECK_SPEF=$(abspath $(HOLD_CELLS_SPEF))) $(LAYOUT_RUN) flow/hold_cells.tcl \
+			> $$log 2>&1 || status=1; \
 		grep -E "^hold|rror" $$log; \
 		test $$status -eq 0 || break; \
 	done; \
@@ -604,6 +614,9 @@ hotspot:
 # hand-off views
 .PHONY: handoff handoff-views check-views
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+# Releases at 645 ps time the views as sign-off times the block, one gate input at a time, and their models get back
+# the arcs that start at an output pin, which the model writer leaves out.
+HANDOFF_TIMING_ENV := $(if $(LATE),HANDOFF_TIMING=$(VIEW_TIMING) HANDOFF_OUTPUT_ARCS=1)
 
 # hand-off views from the final database, each corner's timing model in a session of its own
 handoff-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(if $(LATE),$(CHECK_SPEF))
@@ -620,7 +633,8 @@ handoff-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(if $(LATE),$(CHECK_SP
 	done
 	@for corner in slow fast; do \
 		echo "handoff: timing model at the $$corner corner"; \
-		HANDOFF_CORNER=$$corner $(LAYOUT_RUN) -log $(BUILD)/handoff_liberty_$$corner.log flow/handoff_liberty.tcl \
+		HANDOFF_CORNER=$$corner $(HANDOFF_TIMING_ENV) $(LAYOUT_RUN) -log $(BUILD)/handoff_liberty_$$corner.log \
+			flow/handoff_liberty.tcl \
 			> /dev/null || { tail -5 $(BUILD)/handoff_liberty_$$corner.log; exit 1; }; \
 	done
 	@ls -l $(HANDOFF_DIR)
@@ -636,7 +650,7 @@ define check_views
 	python3 flow/check_scan_description.py $(HANDOFF_DIR)/$(TOP)_scan.def $(HANDOFF_DIR)/$(TOP).v || status=1; \
 	$(if $(LATE),python3 flow/compare_lef.py $(DUPLICATES_BUILD)/handoff/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1;) \
 	for corner in slow fast; do \
-		CHECK_SIDE=block CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/check_views_timing.tcl \
+		CHECK_SIDE=block CHECK_CORNER=$$corner $(HANDOFF_TIMING_ENV) $(LAYOUT_RUN) flow/check_views_timing.tcl \
 			> $(BUILD)/check_views_block_$$corner.log 2>&1 || status=1; \
 		CHECK_SIDE=model CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/check_views_timing.tcl \
 			> $(BUILD)/check_views_model_$$corner.log 2>&1 || status=1; \

@@ -8,10 +8,12 @@ u_ring.u_frame.keep_duplicates              dff    keep_n            D=keep_next
 keep_select                                 aoi22  keep_select       A1=step_write A2=!in_data16 B1=!step_write B2=keep_n     # write or hold in one gate from the inverted input register
 keep_next                                   and2   keep_next         A=ring_reset_n B=keep_select
 
-# committed bit, loaded by a commit
-u_ring.u_frame.committed_keep_duplicates    dff    committed         D=committed_next CLK=ring_clk QN=value
-committed_hold                              nor2   committed_hold    A=commit B=committed
-committed_next                              ao21   committed_next    A1=commit A2=keep_n B=committed_hold                     # the cluster's one aoi22 serves the staged bit
+# committed bit, loaded by a commit, stored in true polarity like every other register
+u_ring.u_frame.committed_keep_duplicates    dff    committed_n       D=committed_next CLK=ring_clk
+keep                                        inv    keep              A=keep_n
+committed                                   inv    committed         A=committed_n
+committed_hold                              nor2   committed_hold    A=commit B=committed_n
+committed_next                              ao21   committed_next    A1=commit A2=keep B=committed_hold                       # the cluster's one aoi22 serves the staged bit
 
 # crossing word bit 38, loaded at a transfer start
 u_ring.u_frame.config_data[38]              dff    crossing_n        D=crossing_next CLK=ring_clk

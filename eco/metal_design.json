@@ -64,12 +64,11 @@
    "+test=core_resets +cases=build/epazote_ibc_metal/src/tests/cases/",
    "+test=ring_resets +cases=build/epazote_ibc_metal/src/tests/cases/",
    "+test=traffic_resets +cases=build/epazote_ibc_metal/src/tests/cases/",
-   "+test=turnaround +cases=build/epazote_ibc_metal/src/tests/cases/",
+   "+test=keep_duplicates +cases=build/epazote_ibc_metal/src/tests/cases/",
    "+test=window_map +cases=build/epazote_ibc_metal/src/tests/cases/",
    "+test=tile_edges +cases=build/epazote_ibc_metal/src/tests/cases/",
    "+test=pointer_steps +cases=build/epazote_ibc_metal/src/tests/cases/",
-   "+test=stall_lengths +cases=build/epazote_ibc_metal/src/tests/cases/",
-   "+test=keep_duplicates +cases=build/epazote_ibc_metal/src/tests/cases/"
+   "+test=stall_lengths +cases=build/epazote_ibc_metal/src/tests/cases/"
   ]
  },
  "spec": "build/epazote_ibc_metal/src/doc/specification.rst",

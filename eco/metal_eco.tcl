@@ -189,6 +189,26 @@ proc net_timing {net} {
     return {1e6 0}
 }
 
+# highest routing level of a net's wiring, 0 where it has none
+set metal_top_layer [expr {[info exists ::env(METAL_TOP_LEVEL)] ? $::env(METAL_TOP_LEVEL) : 5}]
+proc top_layer {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set top 0
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+            set top [$layer getRoutingLevel]
+        }
+    }
+    return $top
+}
+
 # Each signal keeps the copies with enough slack, or its best copy where none has.
 set candidates {}
 set slacks {}
@@ -221,6 +241,17 @@ dict for {name gate} $gates {
         if {![llength $kept]} {
             set kept [list [lindex $scored 0 0]]
         }
+        # A net wired above the layers that the ECO may change would be rerouted there when it gains a branch, so
+        # copies wired on the low layers alone come first.
+        set low_kept {}
+        foreach net $kept {
+            if {[top_layer $net] <= $metal_top_layer} {
+                lappend low_kept $net
+            }
+        }
+        if {[llength $low_kept]} {
+            set kept $low_kept
+        }
         dict set candidates $signal $kept
     }
 }
@@ -238,7 +269,40 @@ dict for {name gate} $gates {
     }
 }
 
-# free spares by cluster and kind
+# leaf nets of each clock with an even number of inversions from its port
+proc clock_leaves {port} {
+    set leaves {}
+    set queue [list [list [[$::block findBTerm $port] getNet] 0]]
+    set seen {}
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net inverted
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|CKINV|INV)} $master kind]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        lappend queue [list [$other getNet] [expr {$inverted ^ ([string match *INV $kind])}]]
+                    }
+                }
+            } elseif {[$iterm isClocked] && !$inverted} {
+                dict set leaves [$net getName] $net
+            }
+        }
+    }
+    return [dict values $leaves]
+}
+set ring_leaves [clock_leaves ring_clk]
+if {![llength $ring_leaves]} {
+    error "metal eco: no ring_clk leaf net"
+}
+set ring_leaf_names [lmap leaf $ring_leaves {$leaf getName}]
+
+# free spares by cluster and kind, a flop also by the clock of its leaf net
 set spares {}
 set cluster_points {}
 foreach inst [$block getInsts] {
@@ -254,6 +318,10 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal] && ![$iterm isClocked] && ($net eq "NULL" || [$net getName] ne "spare_c${cluster}_low")} {
             set free 0
         }
+    }
+    if {$free && $kind eq "dff"} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        set kind [expr {$clock_net ne "NULL" && [$clock_net getName] in $ring_leaf_names ? "dff:ring_clk" : "dff:clk"}]
     }
     if {$free} {
         dict lappend spares "$cluster $kind" $inst
@@ -326,18 +394,27 @@ set chosen {}
 dict for {name gate} $gates {
     set want [dict get [spread $placed] $name]
     set kind [dict get $gate kind]
+    # a flop on the clock that it needs comes first, and one on the other clock has its clock pin moved
+    set kinds [list $kind]
+    if {$kind eq "dff"} {
+        set clock [dict get $gate pins CLK]
+        set kinds [list dff:$clock dff:[expr {$clock eq "clk" ? "ring_clk" : "clk"}]]
+    }
     set best ""
-    foreach {cluster point} $clusters {
-        if {![dict exists $spares "$cluster $kind"] || ![llength [dict get $spares "$cluster $kind"]]} continue
-        set gap [distance $want $point]
-        if {$best eq "" || $gap < [lindex $best 1]} {
-            set best [list $cluster $gap]
+    foreach kind $kinds {
+        foreach {cluster point} $clusters {
+            if {![dict exists $spares "$cluster $kind"] || ![llength [dict get $spares "$cluster $kind"]]} continue
+            set gap [distance $want $point]
+            if {$best eq "" || $gap < [lindex $best 1]} {
+                set best [list $cluster $gap $kind]
+            }
         }
+        if {$best ne ""} break
     }
     if {$best eq ""} {
         error "metal eco: no free spare of kind $kind for gate $name"
     }
-    lassign $best cluster gap
+    lassign $best cluster gap kind
     set free [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $spares "$cluster $kind"]]
     set inst [lindex $free 0]
     dict set spares "$cluster $kind" [lrange $free 1 end]
@@ -354,38 +431,6 @@ dict for {name gate} $gates {
     }
     dict set chosen $name [list $inst $cluster $gap $want]
     dict set placed $name [center $inst]
-}
-
-# ring_clk leaf nets with an even number of inversions from the port, which the ring flops move to
-proc clock_leaves {port} {
-    set leaves {}
-    set queue [list [list [[$::block findBTerm $port] getNet] 0]]
-    set seen {}
-    while {[llength $queue]} {
-        lassign [lindex $queue 0] net inverted
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|HB|CKINV|INV)} $master kind]} {
-                foreach other [$inst getITerms] {
-                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-                        lappend queue [list [$other getNet] [expr {$inverted ^ ([string match *INV $kind])}]]
-                    }
-                }
-            } elseif {[$iterm isClocked] && !$inverted} {
-                dict set leaves [$net getName] $net
-            }
-        }
-    }
-    return [dict values $leaves]
-}
-set ring_leaves [clock_leaves ring_clk]
-if {![llength $ring_leaves]} {
-    error "metal eco: no ring_clk leaf net"
 }
 
 # connections
@@ -457,9 +502,13 @@ dict for {name gate} $gates {
             continue
         }
         if {$signal eq "clk"} {
-            if {[$iterm getNet] eq "NULL"} {
-                error "metal eco: [$inst getName]/$pin has no clock"
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] in $ring_leaf_names} {
+                error "metal eco: [$inst getName]/$pin has no clk leaf net"
             }
+            lappend text "$pin=[[$iterm getNet] getName]"
+            continue
+        }
+        if {$signal eq "ring_clk" && [[$iterm getNet] getName] in $ring_leaf_names} {
             lappend text "$pin=[[$iterm getNet] getName]"
             continue
         }

@@ -1,7 +1,7 @@
 # spare cell clusters
 # Each cluster holds the kinds that a control bit or a small datapath fix needs. The inputs are tied low through
-# the cluster's own tie cell. The flops are clocked by clk and go into the tree like any register, with D tied
-# low, so that an ECO can take one without a new clock branch.
+# the cluster's own tie cell. The flops take the clock of the registers around them, clk or ring_clk, and go into
+# the tree like any register, with D tied low, so that an ECO can take one without a new clock branch.
 set spare_kinds {
     dff   DFFHQNx1_ASAP7_75t_L 3
     inv   INVx1_ASAP7_75t_L    2
@@ -90,13 +90,47 @@ while {1} {
 puts "spares: [llength $clusters] clusters at a pitch of [format %.1f $pitch_x] x [format %.1f $pitch_y] um,\
     farthest row point [format %.1f $worst_distance] um from a cluster"
 
+# registers on an ungated clock, by place
+set clock_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
+set registers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] && [lsearch -exact $clock_nets [$iterm getNet]] >= 0} {
+            lassign [$iterm getAvgXY] found x y
+            lappend registers [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$iterm getNet]]
+        }
+    }
+}
+
+# The flops of a cluster take ring_clk where at least a fifth of the registers within 10 um are ring registers,
+# since the ring logic is small and has that one cluster among its registers, and clk elsewhere.
+proc cluster_clock {x y} {
+    set ring_net [[$::block findBTerm ring_clk] getNet]
+    set core_net [[$::block findBTerm clk] getNet]
+    set near 0
+    set ring 0
+    foreach register $::registers {
+        lassign $register register_x register_y net
+        if {hypot($register_x - $x, $register_y - $y) <= 10.0} {
+            incr near
+            if {$net eq $ring_net} {
+                incr ring
+            }
+        }
+    }
+    return [expr {$near > 0 && 5 * $ring >= $near ? $ring_net : $core_net}]
+}
+
 # cells of each cluster, side by side from the cluster point, then legalized with the rest
-set clock_net [[$block findBTerm clk] getNet]
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spare_count 0
+set clock_clusters {}
 set index 0
 foreach cluster $clusters {
     lassign $cluster cluster_x cluster_y
+    set clock_net [cluster_clock $cluster_x $cluster_y]
+    dict incr clock_clusters [$clock_net getName]
     set low [odb::dbNet_create $block spare_c${index}_low]
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_c${index}_tielo]
     [$tie findITerm L] connect $low
@@ -132,4 +166,4 @@ foreach cluster $clusters {
     incr index
 }
 global_connect
-puts "spares: $spare_count spare cells and [llength $clusters] tie cells"
+puts "spares: $spare_count spare cells and [llength $clusters] tie cells, flops of clusters by clock: $clock_clusters"
