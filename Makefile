@@ -118,8 +118,12 @@ ECO_HOLD_MARGIN ?= 5
 RECOVER_SETUP_MARGIN ?= 5
 RECOVER_HOLD_MARGIN ?= 4
 # HOLD_MISSED_ONLY=1 has the hold stage repair the ends that miss its margin and no others, and the threshold stage
-# give back swaps that take hold below it. Release 1.3's layout pads: 392 hold cells in place of 1,346 on its routed
-# database.
+# give back swaps that take hold below it. On release 1.3's routed database the hold stage then put in 392 hold cells
+# in place of 1,346, but the size stage then left six ends below the hold margin at FF, the worst at -4.6 ps, so the
+# base that sets it repairs those ends again, on the missed ends alone, in a last stage (spare/hold_last.tcl).
+ifeq ($(GRADE),spare)
+HOLD_MISSED_ONLY ?= 1
+endif
 HOLD_MISSED_ONLY ?=
 RECOVER_COMMON := eco/recover_common.tcl eco/open_extract.tcl $(FLOW_COMMON)
 define recover_stage
@@ -211,7 +215,8 @@ else
 # The grade's post-route stages time the layout on the open extractor's parasitics: repair, hold cells taken out and
 # put back at the hold margin, threshold swaps and downsizing, each saving its database. The scan chains follow the
 # clock tree's order from the tree stage on.
-RECOVER_STAGES := repair hold vt size electrical
+RECOVER_STAGES := repair hold vt size electrical $(if $(filter spare,$(GRADE)),hold_last)
+LAST_STAGE := $(lastword $(RECOVER_STAGES))
 $(BUILD)/recover_start.sum: $(BUILD)/route.sum FORCE
 	$(call content_sum,$< $(RECOVER_COMMON) grade/port_buffers.tcl,$(LAYOUT_VERSION) $(RECOVER_SETUP_MARGIN) \
 		$(RECOVER_HOLD_MARGIN))
@@ -221,13 +226,14 @@ $(eval $(call recover_stage,hold,repair,$(BUILD)/7_repair.odb))
 $(eval $(call recover_stage,vt,hold,$(BUILD)/7_hold.odb))
 $(eval $(call recover_stage,size,vt,$(BUILD)/7_vt.odb))
 $(eval $(call recover_stage,electrical,size,$(BUILD)/7_size.odb,grade/electrical.tcl))
+$(eval $(call recover_stage,hold_last,electrical,$(BUILD)/7_electrical.odb,spare/hold_last.tcl))
 
-$(BUILD)/eco.sum: $(BUILD)/recover_electrical.sum
+$(BUILD)/eco.sum: $(BUILD)/recover_$(LAST_STAGE).sum
 	$(call content_sum,$<,)
 
-$(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/7_electrical.odb
-	cp $(BUILD)/7_electrical.odb $@
-	cp $(BUILD)/7_electrical.def $(BUILD)/6_final.def
+$(BUILD)/6_final.odb: $(BUILD)/eco.sum $(BUILD)/7_$(LAST_STAGE).odb
+	cp $(BUILD)/7_$(LAST_STAGE).odb $@
+	cp $(BUILD)/7_$(LAST_STAGE).def $(BUILD)/6_final.def
 	cp $(BUILD)/reports/recover_drc.rpt $(BUILD)/reports/eco_drc.rpt
 endif
 
@@ -481,8 +487,15 @@ endef
 
 # Release 1.1's list takes the ECO through routing, the routed-layout checks and its equivalence proof, and ends
 # with release 1.2's list. Release 1.2 has release 1.1's sources, netlist and bench, so its list starts at its lock.
-ifneq ($(GRADE),)
+# Release 1.4's base runs the grade's stages, so the grade's own flow leaves CI and make signoff rebuilds it. The
+# base's list ends with the ECO's layout list, and the ECO's function list runs beside them.
+ifeq ($(GRADE),fast)
 CI_STEPS := function bench-assert gds check-floorplan check-route signoff-early equivalence xcheck
+else ifeq ($(GRADE),spare)
+CI_STEPS := lock gds check-floorplan check-route signoff-early equivalence metal-ci
+else ifeq ($(ECO),3)
+CI_STEPS := gds check-floorplan check-route equivalence
+METAL_FUNCTION_STEPS := function bench-assert xcheck
 else ifeq ($(ECO),0)
 CI_STEPS := function unit bench-assert gds check-floorplan check-route signoff-early equivalence xcheck eco-ci
 else ifeq ($(ECO),1)
@@ -490,19 +503,25 @@ CI_STEPS := function bench-assert gds check-floorplan check-route equivalence xc
 else
 CI_STEPS := lock gds check-floorplan check-route hold-cells leakage equivalence
 endif
-# The releases' lists and the grade's run side by side, each at its pinned thread count, and each writes its own
-# log, which is shown when both have ended.
+# The releases' lists, release 1.4's layout lists and its function list run side by side, each at its pinned
+# thread count, and each writes its own log, which is shown when all have ended. The patched sources are written
+# first, since two lists read them.
 ifeq ($(ECO)$(GRADE),0)
 ci:
 	@mkdir -p build
+	$(MAKE) --no-print-directory GRADE=spare source
+	$(MAKE) --no-print-directory ECO=3 source
 	@status=0; \
 	$(MAKE) --no-print-directory ci-steps > build/ci_releases.log 2>&1 & releases=$$!; \
-	$(MAKE) --no-print-directory GRADE=fast ci-steps > build/ci_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory GRADE=spare ci-steps > build/ci_spare.log 2>&1 & spare=$$!; \
+	$(MAKE) --no-print-directory ECO=3 metal-function > build/ci_metal_function.log 2>&1 & function=$$!; \
 	wait $$releases || status=1; \
-	wait $$grade || status=1; \
+	wait $$spare || status=1; \
+	wait $$function || status=1; \
 	echo "ci: releases 1.0 to 1.2"; cat build/ci_releases.log; \
-	echo "ci: 1.55 GHz grade"; cat build/ci_grade.log; \
-	grep -h -E "^ci: [0-9]+ passed" build/ci_releases.log build/ci_grade.log; \
+	echo "ci: release 1.4, base and ECO layout"; cat build/ci_spare.log; \
+	echo "ci: release 1.4, ECO function"; cat build/ci_metal_function.log; \
+	grep -h -E "^ci: [0-9]+ passed" build/ci_releases.log build/ci_spare.log build/ci_metal_function.log; \
 	exit $$status
 else
 ci: ci-steps
@@ -512,9 +531,15 @@ endif
 ci-steps:
 	$(call run_steps,ci,$(CI_STEPS))
 
-.PHONY: eco-ci eco-signoff power-ci power-signoff lock
+.PHONY: eco-ci eco-signoff power-ci power-signoff metal-ci metal-function metal-signoff lock
 eco-ci:
 	$(MAKE) --no-print-directory ECO=1 ci
+
+metal-ci:
+	$(MAKE) --no-print-directory ECO=3 ci
+
+metal-function:
+	$(call run_steps,ci,$(METAL_FUNCTION_STEPS))
 
 power-ci:
 	$(MAKE) --no-print-directory ECO=2 ci
@@ -522,16 +547,23 @@ power-ci:
 lock:
 	signoff run signoff/$(CONFIG).toml --only lock --out build/signoff/lock_$(CONFIG)
 
-# the sign-off command, which reads the layout from the build folder that [files] names
+# the sign-off command, which reads the layout from the build folder that [files] names, one run at a time for the
+# machine's memory
 signoff-run: $(BUILD)/6_final.gds
 	@test "$(BUILD)" = "build/$(CONFIG)" || { echo "signoff-run: [files] names build/$(CONFIG), not $(BUILD)"; exit 1; }
-	signoff run signoff/$(CONFIG).toml -j 8
+	flock build/signoff.lock signoff run signoff/$(CONFIG).toml -j 8
 
 # the whole sign-off of the final layout, with every check of the project's own
 # Release 1.0's list ends with the whole list of the ECO, on its own layout and configuration.
-ifneq ($(GRADE),)
+ifeq ($(GRADE),fast)
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hold-cells leakage xcheck equivalence \
 	bench-assert picture signoff-run paths
+else ifeq ($(GRADE),spare)
+SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hold-cells leakage xcheck equivalence \
+	bench-assert picture signoff-run paths metal-signoff
+else ifeq ($(ECO),3)
+SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hold-cells leakage xcheck equivalence \
+	function bench-assert picture signoff-run paths
 else ifeq ($(ECO),0)
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift xcheck equivalence unit bench-assert \
 	picture signoff-run paths eco-signoff
@@ -543,16 +575,27 @@ SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hol
 	bench-assert picture signoff-run paths
 endif
 
-# The grade's layout is built beside the releases' lists, and its own list runs after theirs, so that one sign-off
-# run at a time uses the machine's memory.
+# The grade's layout is built beside the releases' lists, and its own list runs after theirs. Release 1.4's base
+# list, which ends with the ECO's list, runs beside them from the start. The newest release's hand-off views are
+# written and checked last, since they are held to release 1.1's, which the releases' list builds. The sign-off runs
+# take a lock, so that one at a time uses the machine's memory.
 ifeq ($(ECO)$(GRADE),0)
 signoff:
 	@mkdir -p build
+	@rm -f build/signoff.lock
+	$(MAKE) --no-print-directory GRADE=spare source
+	$(MAKE) --no-print-directory ECO=3 source
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=fast eco > build/signoff_grade_build.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory GRADE=spare signoff-steps > build/signoff_spare.log 2>&1 & spare=$$!; \
 	$(MAKE) --no-print-directory signoff-steps || status=1; \
 	wait $$grade || { status=1; tail -20 build/signoff_grade_build.log; }; \
 	$(MAKE) --no-print-directory GRADE=fast signoff-steps || status=1; \
+	wait $$spare || status=1; \
+	echo "signoff: release 1.4"; cat build/signoff_spare.log; \
+	if $(MAKE) --no-print-directory ECO=3 handoff; then echo "signoff: release 1.4 hand-off passed"; \
+	else status=1; echo "signoff: release 1.4 hand-off FAILED"; fi; \
+	grep -h -E "^signoff: [0-9]+ passed" build/signoff_spare.log; \
 	exit $$status
 else
 signoff: signoff-steps
@@ -567,6 +610,9 @@ eco-signoff:
 
 power-signoff:
 	$(MAKE) --no-print-directory ECO=2 signoff
+
+metal-signoff:
+	$(MAKE) --no-print-directory ECO=3 signoff
 
 # per-class path table, pictures for runs/ and the congestion hotspot
 # FINAL_DEF is the database of the ECO stage, SIGNOFF_OUT the folder of the last `signoff run` (parasitics/SS.spef

@@ -465,3 +465,92 @@ it with the kit's timing tables.
      - minor
      - Chains 0 to 14 within 10% of each other, chain 15 the ring domain alone, as the scan section has it.
      - specification
+
+Review of release 1.4's plan
+----------------------------
+
+The plan for the spare cells and the metal-only ECO (the specification's sections on them, the RTL change and the
+ECO's gate table) was reviewed by a reviewer who had only the requirements and the change. The reviewer checked
+every gate of the table against the patched RTL for all inputs of its logic, and the resets, commits, the crossing
+word's hold and ``check_seed`` 0, and found them to agree. The rows below are the faults that the reviewer showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MR-1
+     - The committed bit was built with its flop holding the complement of the RTL register (the gate table's
+       ``QN=value``). A register-by-register equivalence proof pairs registers in the same polarity, and the
+       proof is the plan's only proof of the netlist.
+     - serious
+     - Fixed: the committed flop stores the bit itself, loaded through NOR2 and AO21 from the staged bit's and its
+       own outputs through the ring cluster's two spare inverters.
+     - equivalence of the ECO's final netlist with the patched RTL
+   * - MR-2
+     - A new spare input on a tap net loads its driver, which cannot be resized in a metal-only change: 5.7 fF of
+       pin and 25 um of wire cost about 31 ps on an INVx1 driver at SS, more than a tap with 14 to 40 ps of slack
+       has.
+     - serious
+     - The connect stage takes a tap copy with at least 40 ps of setup slack where one exists, and the ECO's
+       routed layout is timed on the open extractor's parasitics and by sign-off.
+     - the ECO stage's timing and sign-off slack of the ECO's layout
+   * - MR-3
+     - The connect stage's random patterns almost never make a 32-bit seed compare true, so its check of
+       ``a_present`` passes with a mask missing or on the wrong leg. A tap picked by function alone can also be
+       any constant net.
+     - moderate
+     - The tap targets draw patterns in which seeds are copied into each other, so the compare products are
+       exercised, and the equivalence proof of the final netlist is the check that decides.
+     - equivalence of the ECO's final netlist with the patched RTL
+   * - MR-4
+     - No simulation sets the bit: the locked testbench writes ``STEP_LIMIT`` zero-extended, so a netlist or RTL
+       without the masks passes the bench and every mutant of the new lines.
+     - serious
+     - Fixed: the run ``keep_duplicates`` of the ECO's bench list sets, reads back and commits the bit in
+       mid-traffic, and checks LANE_BUSY, WORK_CYCLES and each block's last result against the model and against
+       release 1.0's RTL at 645 ps.
+     - bench and mutants of the ECO's configuration
+   * - MR-5
+     - With the bit at 0 or 1 a block with two equal seeds gives the same ``md_data``, since the refined duplicate
+       ends where its lower-index copy ends and the lower index wins the tie. Only cycles and counters differ.
+     - moderate
+     - The specification and the interface reference say so. The testbench observes the bit through LANE_BUSY,
+       WORK_CYCLES and each block's timing.
+     - run ``keep_duplicates``
+   * - MR-6
+     - Bit 38 of the configuration word is a spare flop under its spare name, so the crossing entry for
+       ``*u_frame.config_data`` does not take it and the crossing check reports an unlisted crossing.
+     - moderate
+     - The ECO's configuration lists the spare flop in the qualified entry of the configuration word.
+     - crossings check of the ECO's sign-off
+   * - MR-7
+     - The ECO's 8 flops, like every spare flop of the base, are off the scan chains. Test patterns see the four
+       entry bits as unknown, which masks the three compare products on their way to ``a_present``.
+     - moderate
+     - None in release 1.4. Scan-capable spares stitched into the chains in the base would take one more mux a
+       flop and a chain order that holds spares; the miss is listed as an open point.
+     - open point of release 1.4
+   * - MR-8
+     - A changed net whose base wiring runs on M6 or M7 is rerouted there when it gains or loses a branch, so the
+       held layers change.
+     - moderate
+     - The connect stage prefers tap copies wired on M5 and below, and the routing stage compares every held layer
+       with the base and names the nets that changed one. The held layers follow from what the changed nets allow,
+       as the specification states.
+     - frozen layers check of the ECO's sign-off
+   * - MR-9
+     - The plan's reach arithmetic added the whole cluster extent to the half diagonal, 27.9 um, and so
+       contradicted its own 25 um.
+     - minor
+     - Fixed: the cluster is centred on its grid point, which gives about 23.6 um; the check measured 23.1 um.
+     - ``make GRADE=spare check-floorplan``
+   * - MR-10
+     - The interface reference gave ``STEP_LIMIT`` as bits 3:0 only and the duplicate outcome for one setting.
+     - minor
+     - Fixed in the ECO's patched interface reference: bit 16 and the outcome for each value of the block's bit.
+     - run ``keep_duplicates``

@@ -567,23 +567,26 @@ oa21   OA21x2               1      term masked into an OR
 xor2   XOR2x1               1      parity, inverted sense
 =====  ===================  =====  ============================================================
 
-The 17 spares of a cluster and its tie cell stand side by side in one row and span about 8 um. A change placed
-anywhere in the core should find a whole cluster within 25 um, so that the new wires stay local and a new gate adds
-a few picoseconds of wire at most. On a square grid of pitch ``p`` the farthest point lies ``p / sqrt(2)`` from a
-node, so ``p / sqrt(2)`` plus the cluster's own extent must stay under 25 um. A grid of 10 columns by 7 rows over the
-293.76 x 181.98 um core has a pitch of 29.4 x 26.0 um and a half diagonal of 19.6 um. Grid points that fall on a
-macro or its halo move onto the nearest row, so the window channels, the ring logic at the south edge and the port
-registers along the edges each have clusters of their own, and clusters are added wherever a row point is still
-farther than the reach (none were needed). 70 clusters of 17 give 1,190 spare cells and 70 tie cells, 1.5% of the
-placed cells. The floorplan check of the base (``make GRADE=spare check-floorplan``) measures, for every row point,
-the distance to the farthest corner of the nearest cluster and holds it to 25 um.
+The 17 spares of a cluster and its tie cell stand side by side in one row, starting 4 um left of the cluster's
+point, and span about 8 um. A change placed anywhere in the core should find a whole cluster within 25 um, so that
+the new wires stay local. On a square grid of pitch ``p`` the farthest point lies ``p / sqrt(2)`` from a node, and
+the farthest corner of a cluster lies about 4 um beyond its node, since the cluster is centred on it. A grid of 10
+columns by 7 rows over the 293.76 x 181.98 um core has a pitch of 29.4 x 26.0 um and a half diagonal of 19.6 um,
+which gives about 23.6 um. Grid points that fall on a macro or its halo move onto the nearest row, so the window
+channels, the ring logic at the south-east corner and the port registers along the edges each have clusters of
+their own, and clusters are added wherever a row point is still farther than 25 um from a node (none were needed).
+70 clusters of 17 give 1,190 spare cells and 70 tie cells, 1.5% of the placed cells. The floorplan check of the base
+(``make GRADE=spare check-floorplan``) measures, for every row point, the distance to the farthest corner of the
+nearest cluster and holds it to 25 um.
 
 Every input of a spare, other than a flop's clock, is tied low to its cluster's own TIELO cell, so each spare has a
 constant output and no switching. The tie cells and the combinational spares are marked dont_touch, so repair
 neither resizes nor removes them. The flops have no reset or scan pins. Their clock pins are on ``clk`` from the
 start, so the tree builder takes them as ordinary sinks and an ECO needs no new clock branch for a core register;
-their D pins are tied low. A flop that an ECO takes keeps its clock pin on ``clk`` for a core register, or has it
-moved to the nearest ``ring_clk`` leaf net for a ring register, and gets its D from spare gates. A register that
+their D pins are tied low. The flops of a cluster take ``ring_clk`` where at least a fifth of the registers within
+10 um are ring registers, which gives the one cluster among the ring logic three ring flops, and ``clk`` elsewhere.
+A flop that an ECO takes keeps its clock pin, and gets its D from spare gates. Where no flop of the right clock is
+near, the ECO moves the clock pin to the nearest leaf net of the other tree. A register that
 needs a reset takes the synchronized reset through a gate on D, as every register of the design does. The flops
 stay out of the scan chains, both in the base and after an ECO, so an ECO's registers are not scan-tested.
 
@@ -600,7 +603,10 @@ metal and via masks alone. With the bit at its reset value of 0, release 1.1's d
 figure of release 1.3 holds. With it set, every seed is refined as in release 1.0, for a chip that must match a
 software encoder bit for bit (finding CR-2 of the design review, and the interface reference's row for two seeds
 with the same vector). The bit is chosen because the locked testbench never writes it: every ``STEP_LIMIT`` write of
-the testbench carries a 16-bit field, zero-extended.
+the testbench carries a 16-bit field, zero-extended. The bit changes no result: a duplicate that is refined ends
+where its lower-index copy ends, and the lower index wins the tie, so ``md_data`` is the same either way. It
+changes the block's cycles and the ``LANE_BUSY`` and ``WORK_CYCLES`` counts, which is what a chip that schedules
+its encoder cores from release 1.0's timing needs back.
 
 The bit is staged like ``STEP_LIMIT[3:0]``, committed with the configuration set, and carried to the core as bit 38
 of the configuration transfer word, under the same four-phase handshake and qualified capture as the other 38 bits.

@@ -1,4 +1,33 @@
-diff -ruN a2/doc/specification.rst b2/doc/specification.rst
+diff -ruN -x keep_duplicates.hex a2/doc/interface.rst b2/doc/interface.rst
+--- a2/doc/interface.rst
++++ b2/doc/interface.rst
+@@ -91,7 +91,7 @@
+ =======  ==============  ======  ==========  =======================================================================
+ 0x00     CONTROL         RW      0           W: 0 commit, 1 clear counters with the commit. R: 0 committed set valid
+ 0x01     LAMBDA          RW      0x0040      15:0 rate weight, staged
+-0x02     STEP_LIMIT      RW      0x0008      3:0 steps per seed, staged
++0x02     STEP_LIMIT      RW      0x0008      3:0 steps per seed, 16 KEEP_DUPLICATES, both staged
+ 0x03     TILE_SIZE       RW      0x02000040  6:0 tile width, 25:16 tile height, both in 8-pixel units, staged
+ 0x04     MAX_TURNAROUND  R       0           7:0 longest step turnaround in cycles, held at 255
+ 0x05     LANE_BUSY       R       0           31:0 non-stall cycles with a row in the lane input registers
+@@ -121,10 +121,12 @@
+ reconstruction write to an area in use by a block   Allowed, and the block uses whatever the banks hold when its
+                                                     rows are read. Integration must not start superblock row
+                                                     N + 1 while a block of row N is in the unit.
+-seeds of one block with the same vector             Every seed but the lowest index among them is dropped at
+-                                                    intake and takes no slot and no lane pass. The result is
+-                                                    that of the lowest index. LANE_BUSY and WORK_CYCLES count
+-                                                    only the work of the seeds that are refined.
++seeds of one block with the same vector             With the block's KEEP_DUPLICATES at 0, every seed but the
++                                                    lowest index among them is dropped at intake and takes no
++                                                    slot and no lane pass. With it at 1, every seed is refined.
++                                                    The result is that of the lowest index either way.
++                                                    LANE_BUSY and WORK_CYCLES count only the work of the seeds
++                                                    that are refined, so they and the block's cycles differ.
+ equal vectors in seeds of two different blocks      Both are refined.
+ two candidates of one seed with equal cost          The center wins over a neighbor, and the lower neighbor index
+                                                     wins among neighbors.
+diff -ruN -x keep_duplicates.hex a2/doc/specification.rst b2/doc/specification.rst
 --- a2/doc/specification.rst
 +++ b2/doc/specification.rst
 @@ -338,6 +338,22 @@
@@ -24,7 +53,7 @@ diff -ruN a2/doc/specification.rst b2/doc/specification.rst
  Scan
  ----
  
-diff -ruN a2/model/ibc_model.py b2/model/ibc_model.py
+diff -ruN -x keep_duplicates.hex a2/model/ibc_model.py b2/model/ibc_model.py
 --- a2/model/ibc_model.py
 +++ b2/model/ibc_model.py
 @@ -35,6 +35,7 @@
@@ -54,7 +83,7 @@ diff -ruN a2/model/ibc_model.py b2/model/ibc_model.py
          return SeedResult(index, "duplicate", dx, dy)
      if not legal(block.bx, block.by, n, dx, dy, config.width8, config.height8):
          return SeedResult(index, "illegal", dx, dy)
-diff -ruN a2/rtl/epazote_ibc.v b2/rtl/epazote_ibc.v
+diff -ruN -x keep_duplicates.hex a2/rtl/epazote_ibc.v b2/rtl/epazote_ibc.v
 --- a2/rtl/epazote_ibc.v
 +++ b2/rtl/epazote_ibc.v
 @@ -53,6 +53,7 @@
@@ -81,7 +110,7 @@ diff -ruN a2/rtl/epazote_ibc.v b2/rtl/epazote_ibc.v
          .cfg_tile_w8      (cfg_tile_w8),
          .cfg_tile_h8      (cfg_tile_h8),
          .rec_ptr_q        (rec_ptr_q),
-diff -ruN a2/rtl/ibc_ring_core.v b2/rtl/ibc_ring_core.v
+diff -ruN -x keep_duplicates.hex a2/rtl/ibc_ring_core.v b2/rtl/ibc_ring_core.v
 --- a2/rtl/ibc_ring_core.v
 +++ b2/rtl/ibc_ring_core.v
 @@ -3,13 +3,14 @@
@@ -108,7 +137,7 @@ diff -ruN a2/rtl/ibc_ring_core.v b2/rtl/ibc_ring_core.v
              cfg_tile_w8 <= config_data[26:20];
              cfg_tile_h8 <= config_data[36:27];
          end
-diff -ruN a2/rtl/ibc_ring_frame.v b2/rtl/ibc_ring_frame.v
+diff -ruN -x keep_duplicates.hex a2/rtl/ibc_ring_frame.v b2/rtl/ibc_ring_frame.v
 --- a2/rtl/ibc_ring_frame.v
 +++ b2/rtl/ibc_ring_frame.v
 @@ -7,7 +7,7 @@
@@ -178,7 +207,7 @@ diff -ruN a2/rtl/ibc_ring_frame.v b2/rtl/ibc_ring_frame.v
              8'h03: read_value = {6'd0, tile_h, 9'd0, tile_w};
              8'h04: read_value = {24'd0, max_turnaround};
              8'h05: read_value = lane_busy;
-diff -ruN a2/rtl/ibc_ring_node.v b2/rtl/ibc_ring_node.v
+diff -ruN -x keep_duplicates.hex a2/rtl/ibc_ring_node.v b2/rtl/ibc_ring_node.v
 --- a2/rtl/ibc_ring_node.v
 +++ b2/rtl/ibc_ring_node.v
 @@ -10,6 +10,7 @@
@@ -206,7 +235,7 @@ diff -ruN a2/rtl/ibc_ring_node.v b2/rtl/ibc_ring_node.v
          .cfg_tile_w8        (cfg_tile_w8),
          .cfg_tile_h8        (cfg_tile_h8),
          .cfg_clear          (cfg_clear),
-diff -ruN a2/rtl/ibc_seed_intake.v b2/rtl/ibc_seed_intake.v
+diff -ruN -x keep_duplicates.hex a2/rtl/ibc_seed_intake.v b2/rtl/ibc_seed_intake.v
 --- a2/rtl/ibc_seed_intake.v
 +++ b2/rtl/ibc_seed_intake.v
 @@ -8,6 +8,7 @@
@@ -247,7 +276,7 @@ diff -ruN a2/rtl/ibc_seed_intake.v b2/rtl/ibc_seed_intake.v
                      tile_w8[entry] <= cfg_tile_w8;
                      tile_h8[entry] <= cfg_tile_h8;
                  end
-diff -ruN a2/tb/epazote_ibc_tb.sv b2/tb/epazote_ibc_tb.sv
+diff -ruN -x keep_duplicates.hex a2/tb/epazote_ibc_tb.sv b2/tb/epazote_ibc_tb.sv
 --- a2/tb/epazote_ibc_tb.sv
 +++ b2/tb/epazote_ibc_tb.sv
 @@ -9,6 +9,7 @@
@@ -633,7 +662,7 @@ diff -ruN a2/tb/epazote_ibc_tb.sv b2/tb/epazote_ibc_tb.sv
          OP_RING_FRAMES: begin
            for (int i = 0; i < field16(op, 0); i++)
              random_frame();
-diff -ruN a2/tests/cases/README.rst b2/tests/cases/README.rst
+diff -ruN -x keep_duplicates.hex a2/tests/cases/README.rst b2/tests/cases/README.rst
 --- a2/tests/cases/README.rst
 +++ b2/tests/cases/README.rst
 @@ -21,6 +21,115 @@
@@ -752,7 +781,7 @@ diff -ruN a2/tests/cases/README.rst b2/tests/cases/README.rst
  Case files
  ----------
  
-diff -ruN a2/tests/gen_cases.py b2/tests/gen_cases.py
+diff -ruN -x keep_duplicates.hex a2/tests/gen_cases.py b2/tests/gen_cases.py
 --- a2/tests/gen_cases.py
 +++ b2/tests/gen_cases.py
 @@ -1,6 +1,7 @@

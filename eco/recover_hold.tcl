@@ -42,11 +42,15 @@ proc protect {on} {
         $net setDoNotTouch [expr {$on && [$net getSigType] eq "CLOCK"}]
     }
 }
+# The layout tool's hold repair also pads ends that already meet the margin, unless it is told to repair the missed
+# ends alone (RECOVER_HOLD_MISSED holds its option). The grade's repair left 1,109 of its 1,346 hold cells on paths
+# with 20 to 40 ps of hold slack at FF.
+set hold_options [expr {[info exists ::env(RECOVER_HOLD_MISSED)] ? $::env(RECOVER_HOLD_MISSED) : ""}]
 if {[dict get $after_removal min] < $hold_margin} {
     set removed_masters [current_masters]
     open_edits
     protect 1
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
     protect 0
     legalize_changed
     set markers [route_touched [touched_nets $removed_masters {}] repair]

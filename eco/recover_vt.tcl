@@ -68,10 +68,18 @@ proc swap {inst master} {
 # The swaps keep 2 ps more than the margin, since the downsizing routes nets again beside paths that it leaves
 # alone, which moved one such path by 1.3 ps in the third chain run.
 set later_routing 2.0
+# Where the hold stage repaired the missed ends alone, no hold slack is left in hand for the longer hold time of a
+# register taken to LVT (rec_data[59] into u_window.write_data[59] fell from 4.2 to 3.6 ps at FF), so hold paths
+# below the margin give back as well.
 proc paths_below {} {
-    return [find_timing_paths -path_delay max -scenes {slow shift_slow} \
+    set paths [find_timing_paths -path_delay max -scenes {slow shift_slow} \
         -slack_max [expr {$::setup_margin + $::later_routing}] \
         -group_path_count 100000 -endpoint_path_count 1]
+    if {[info exists ::env(RECOVER_HOLD_MISSED)]} {
+        lappend paths {*}[find_timing_paths -path_delay min -scenes {fast shift_fast slow shift_slow} \
+            -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1]
+    }
+    return $paths
 }
 # The swapped cells on a path are given back first, and the others on its nets only when none is left on it.
 proc path_cells {path} {

@@ -29,3 +29,6 @@ set ::env(SDC_MODE) func
 set ::clock_tree_built 1
 read_sdc $undriven
 write_timing_model -library_name ${top}_$pvt -cell_name $top $handoff/${top}_$pvt.lib
+if {[info exists ::env(HANDOFF_OUTPUT_ARCS)]} {
+    source [file dirname [info script]]/handoff_output_arcs.tcl
+}

@@ -34,4 +34,7 @@ proc read_final_layout {corners} {
         set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
         read_spef {*}$option $::handoff/${::top}_$pvt.spef
     }
+    if {[info exists ::env(HANDOFF_TIMING)]} {
+        source $::env(HANDOFF_TIMING)
+    }
 }

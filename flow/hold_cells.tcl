@@ -26,11 +26,24 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 read_db $database
 
+# Where a release times its layout on the open extractor's parasitics (CHECK_SPEF), they are read ahead of the
+# constraints, as sign-off reads them. The constraints time the clock tree to pick the input delays' reference
+# register, and a net timed before its parasitics keeps the model that it had then. Read the other way round, the
+# grade's hold stage output gave md_ready 16.5 ps of hold slack at FF, against 4.7 ps.
+if {[info exists ::env(CHECK_SPEF)]} {
+    if {![file isfile $::env(CHECK_SPEF)] || [file size $::env(CHECK_SPEF)] == 0} {
+        error "hold cells: $::env(CHECK_SPEF) is missing or empty"
+    }
+    read_spef $::env(CHECK_SPEF)
+}
+
 # sign-off mode on the extracted tree
 set ::env(SDC_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
+if {![info exists ::env(CHECK_SPEF)]} {
+    extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -6,6 +6,62 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The kit's clock wire figure is that of a thin layer, while the tree is routed on M4 and up.
 set_wire_rc -clock -layer M5
 
+# row-select gates, one copy for each column of registers
+# The registers of each row-select gate lie in two columns on either side of the aligner, which the placer is free
+# to leave far apart, since a gate inside its registers' box costs no wire. With one gate for both columns the tree
+# builder put a level of buffers below it that the segment registers' gates do not have, and the two clocked 50 to
+# 60 ps apart at SS. The registers are split at the widest gap in x or y that leaves each side a quarter of them, so
+# that a stray register or two cannot take a copy of its own, and each gate then drives its own column's leaves.
+set column_gap 10.0
+foreach gate [get_cells {u_window.u_even_*_gate.u_icg u_window.u_odd_*_gate.u_icg}] {
+    set inst [$block findInst [get_full_name $gate]]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    set count [llength $sinks]
+    set widest 0
+    foreach axis {0 1} {
+        set sorted [lsort -real -index $axis $sinks]
+        for {set i [expr {$count / 4}]} {$i <= $count - $count / 4} {incr i} {
+            set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set first [lrange $sorted 0 $i-1]
+                set second [lrange $sorted $i end]
+            }
+        }
+    }
+    if {$widest < $column_gap * $dbu} {
+        puts [format "cts: %s kept whole, widest gap %.1f um" [$inst getName] [expr {$widest / $dbu}]]
+        continue
+    }
+
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy]
+    set copy_net [odb::dbNet_create $block [$gated_net getName]_copy]
+    $copy_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $second {
+        [lindex $sink 2] connect $copy_net
+    }
+    foreach cell [list $inst $copy] group [list $first $second] {
+        set xs [lsort -real [lmap sink $group {lindex $sink 0}]]
+        set ys [lsort -real [lmap sink $group {lindex $sink 1}]]
+        set middle [expr {[llength $group] / 2}]
+        $cell setLocation [expr {round([lindex $xs $middle])}] [expr {round([lindex $ys $middle])}]
+        $cell setPlacementStatus PLACED
+    }
+    puts [format "cts: %s split at a gap of %.1f um, %d and %d registers" [$inst getName] [expr {$widest / $dbu}] \
+        [llength $first] [llength $second]]
+}
+
 # Each macro's clock pins get a buffer of their own beside them before the tree is built. The tree builder then
 # takes the buffer's input as a sink of the register tree and allows for its delay, where it would otherwise
 # give the macros a tree of their own, clocked apart from their registers. The buffer is the strongest of the
