@@ -28,12 +28,14 @@ equivalence: $(EQCHECK_NETLIST) $(RTL_FILES) $(addprefix rtl/,$(addsuffix .v,$(E
 	mkdir -p $(EQCHECK_DIR)/inputs/stages $(EQCHECK_DIR)/synth
 	date +%s > $(EQCHECK_DIR)/start
 
-# reference and netlist of the whole design, without the scan outputs that the RTL ties to 0
+# reference and netlist of the whole design, without the scan outputs that the RTL ties to 0, and with the tree
+# stage's clock gate copies merged into their originals, which the checker cannot pair
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) --ignore-assertions $(EQCHECK_LIBRARY_FLAGS) \
 		--blackbox fakeram_256x128 --blackbox fakeregfile_64x64 --remove-port scan_out \
 		--findings $(EQCHECK_DIR)/inputs/$(TOP).findings.txt -o $(EQCHECK_DIR)/inputs/$(TOP).reference.v \
 		$(RTL_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }
-	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(EQCHECK_NETLIST) \
+	python3 flow/merge_gate_copies.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/merged.v
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(EQCHECK_DIR)/merged.v \
 		> $(EQCHECK_DIR)/inputs/$(TOP).netlist.v
 	@grep -q '^ wire \[15:0\] scan_out;$$' $(EQCHECK_DIR)/inputs/$(TOP).netlist.v \
 		|| { echo "eqcheck: no scan_out port in $(EQCHECK_NETLIST)"; exit 1; }
