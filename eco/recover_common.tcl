@@ -342,8 +342,13 @@ proc finish_stage {markers} {
     if {$markers} {
         error "recover $::stage: $markers DRC markers are left"
     }
-    # A stage keeps its margins, or leaves the worst slack no worse than it found it.
-    foreach {side margin} [list max $::setup_margin min $::hold_margin] {
+    # A stage keeps its margins, or leaves the worst slack no worse than it found it. Where hold is repaired on the
+    # missed ends alone, the base's last stage repairs hold again, so the size stage may leave it below the margin.
+    set sides [list max $::setup_margin min $::hold_margin]
+    if {[info exists ::env(RECOVER_HOLD_MISSED)] && $::stage eq "size"} {
+        set sides [list max $::setup_margin]
+    }
+    foreach {side margin} $sides {
         set bound [expr {min($margin, [dict get $::start_slack $side]) - 0.05}]
         if {[dict get $final $side] < $bound} {
             error "recover $::stage: worst [expr {$side eq "max" ? "setup" : "hold"}] slack\
