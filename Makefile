@@ -241,17 +241,19 @@ eco: $(BUILD)/6_final.odb
 
 else ifeq ($(ECO),3)
 # Release 1.4's metal-only ECO maps the patched RTL's new logic onto spare cells of the base's final database,
-# moves the ring registers' clock pins, and routes the changed nets alone, on M2 to M5 with the layers above held.
+# moves the ring registers' clock pins, and routes the changed nets alone, on M2 to M5 as far as the router keeps to
+# them and never above M7, with every other net's wiring and the mesh layers held.
 # Its tap nets are timed on the open extractor's parasitics of the base, as the base's stages timed it.
 .PHONY: base-database
 base-database:
-	$(MAKE) --no-print-directory GRADE=spare ECO=0 BUILD=$(SPARE_BUILD) eco $(SPARE_BUILD)/6_final.spef
+	$(MAKE) --no-print-directory GRADE=spare ECO=0 BUILD=$(SPARE_BUILD) eco $(abspath $(SPARE_BUILD))/6_final.spef
 
 METAL_LAYERS := M2-M5
+METAL_CHANGE_TOP := M7
 METAL_ECO_FILES := eco/metal_eco.tcl eco/find_nets.py eco/cone_edit.py eco/keep_taps.txt eco/keep_check.txt \
 	eco/keep_gates.txt eco/metal_route.tcl eco/metal_compare.py
 $(BUILD)/eco.sum: $(BUILD)/synth.sum base-database FORCE
-	$(call content_sum,$< $(SPARE_BUILD)/6_final.def $(SPARE_BUILD)/6_final.spef $(FLOW_COMMON) $(METAL_ECO_FILES),$(LAYOUT_VERSION) $(METAL_LAYERS))
+	$(call content_sum,$< $(SPARE_BUILD)/6_final.def $(SPARE_BUILD)/6_final.spef $(FLOW_COMMON) $(METAL_ECO_FILES),$(LAYOUT_VERSION) $(METAL_LAYERS) $(METAL_CHANGE_TOP))
 
 $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(NETLIST)
 	METAL_START=$(abspath $(SPARE_BUILD))/6_final.odb METAL_SPEF=$(abspath $(SPARE_BUILD))/6_final.spef \
@@ -259,7 +261,7 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(NETLIST)
 		|| { rm -f $@; tail -20 $(BUILD)/metal_connect.log; exit 1; }
 	@grep "^metal eco:" $(BUILD)/metal_connect.log
 	STAGE_INPUT=$(BUILD_DIR)/7_connect.odb STAGE_OUTPUT=$(BUILD_DIR)/6_final METAL_ROUTE_NETS=$(BUILD_DIR)/7_connect.nets \
-		METAL_ROUTE_LAYERS=$(METAL_LAYERS) METAL_ROUTE_BASE=$(abspath $(SPARE_BUILD))/6_final.def \
+		METAL_ROUTE_LAYERS=$(METAL_LAYERS) METAL_ROUTE_CHANGE_TOP=$(METAL_CHANGE_TOP) METAL_ROUTE_BASE=$(abspath $(SPARE_BUILD))/6_final.def \
 		$(LAYOUT_RUN) -log $(BUILD)/metal_route.log eco/metal_route.tcl > /dev/null \
 		|| { rm -f $@; tail -20 $(BUILD)/metal_route.log; exit 1; }
 	@grep "^metal route:" $(BUILD)/metal_route.log

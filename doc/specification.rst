@@ -674,10 +674,13 @@ Nets and layers
 ~~~~~~~~~~~~~~~
 
 The nets that change are the new gates' inputs and outputs, the tap nets that gain a load, the tie nets of the
-clusters whose spares are taken, the clock leaf nets that lose or gain a sink, and the nets of the spliced pins.
-Only these are routed again, by the stage ``eco/metal_route.tcl``: in a session of their own every other net's wiring
-becomes fixed special wiring, the changed nets are routed on M1 to M5, and their wiring is put back into the patched
-database. V5 and everything above it (M6, V6, M7, V7, M8, V8 and M9) are held, so the two upper signal layers and the
-supply mesh keep their masks. Cells, their places, fill and the supply straps are unchanged. The sign-off
-configuration of the ECO holds the base's cells and places (``base_layers``) and the layers above M5 against the base's
-final DEF.
+clusters whose spares are taken, and the nets of the spliced pins: 66 nets. Only these are routed again, by the
+stage ``eco/metal_route.tcl``. In a session of its own every other net's wiring becomes fixed special wiring, and
+the changed nets keep their sound wires and are asked to route their new pieces on M2 to M5. The router takes that
+range as a request: on the base of run R38 it kept every changed net to it but the configuration capture's net
+(``_027887_``), whose new branch it took over M6 and M7, and the same happened to the capture's inverse when that
+was tapped in its place, and to the spliced nets of the trial on run R34's base. The ECO therefore holds V7 and
+everything above it (M8, V8, M9, V9 and the pads), which keeps the supply mesh's masks and its vias, and lets the
+signal layers M1 to M7 and the vias V0 to V6 change. On run R38's base, V5 to M7 change on that one net alone (15
+shapes). Cells, their places, fill and the supply straps are unchanged. The sign-off configuration of the ECO holds
+the base's cells and places (``base_layers``) and the layers from V7 up against the base's final DEF.

@@ -135,11 +135,14 @@ write_db $output.odb
 # change. The comparison is with the layout before the edits where that is given, since edits that take wires off
 # change the upper layers already.
 set before $start_def
+# The router takes the range as a request, and may leave it for a net that it cannot route there, so the layers that
+# may change can reach above it (METAL_ROUTE_CHANGE_TOP).
+set change_top [expr {[info exists ::env(METAL_ROUTE_CHANGE_TOP)] ? $::env(METAL_ROUTE_CHANGE_TOP) : "M$top"}]
 if {[info exists ::env(METAL_ROUTE_BASE)]} {
     set before $::env(METAL_ROUTE_BASE)
 }
 set status [catch {exec python3 $eco_dir/metal_compare.py --lef $tech_lef --before $before --after $output.def \
-    --nets $::env(METAL_ROUTE_NETS) --top M$top 2>@1} comparison]
+    --nets $::env(METAL_ROUTE_NETS) --top $change_top 2>@1} comparison]
 puts $comparison
 set summary [open $output.rpt w]
 puts $summary $comparison
