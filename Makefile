@@ -265,6 +265,7 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(NETLIST)
 		$(LAYOUT_RUN) -log $(BUILD)/metal_route.log eco/metal_route.tcl > /dev/null \
 		|| { rm -f $@; tail -20 $(BUILD)/metal_route.log; exit 1; }
 	@grep "^metal route:" $(BUILD)/metal_route.log
+	cp $(BUILD)/6_final.drc.rpt $(BUILD)/reports/eco_drc.rpt
 
 eco: $(BUILD)/6_final.odb
 

@@ -139,6 +139,7 @@ class Design:
         self.loads = collections.defaultdict(list)
         self.registers = {}
         self.inverted = set()
+        self.copies = {}
         for instance, pins in netlist.pins.items():
             cell = cells[netlist.masters[instance]]
             for pin, net in pins.items():
@@ -160,10 +161,14 @@ class Design:
                 fields = line.split()
                 if not fields:
                     continue
-                if len(fields) not in (2, 3) or fields[2:] not in ([], ["inverted"]):
+                if len(fields) not in (2, 3) or fields[2:] not in ([], ["inverted"], ["copy"]):
                     fail("alias line is not understood: %s" % line.strip())
                 if fields[1] not in self.netlist.masters:
                     fail("alias %s names no instance %s" % tuple(fields[:2]))
+                # a copy holds the same value as the register of that name, which keeps its own instance
+                if fields[2:] == ["copy"]:
+                    self.copies[fields[1]] = fields[0]
+                    continue
                 self.registers[fields[0]] = fields[1]
                 if fields[2:]:
                     self.inverted.add(fields[0])
@@ -263,7 +268,10 @@ def simulate(design, stimulus):
             return stimulus.leaf((instance, pin))
         if cell.name not in polarity:
             polarity[cell.name] = register_polarity(cell)
-        value = stimulus.leaf(("register", instance))
+        if instance in design.copies:
+            value = stimulus.leaf(("register", design.register(design.copies[instance])))
+        else:
+            value = stimulus.leaf(("register", instance))
         first = value ^ mask if polarity[cell.name] else value
         states = {cell.state[0]: first, cell.state[1]: first ^ mask}
         return compile_function(cell.functions[pin], list(states), mask)(*states.values())

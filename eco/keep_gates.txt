@@ -1,6 +1,7 @@
 # One row a gate: its name (a flop by its RTL register), spare kind, output net or spliced pin, and pins. A pin
 # takes a tap target (a leading ! for its inverse), another row's output, old (the spliced pin's former net), low
-# (left on the tie cell) or a clock. A flop's QN carries the register's inverse unless QN=value is given.
+# (left on the tie cell), d:REGISTER (the net on that register's D pin) or a clock. A flop's QN carries the
+# register's inverse unless QN=value is given. A flop named copy:REGISTER is a second copy of that register.
 
 # gate                                      kind   output            pins
 # staged bit, written with STEP_LIMIT and cleared by the ring reset
@@ -41,12 +42,15 @@ u_intake.keep_duplicates[3]                 dff    entry_keep3_n     D=entry_nex
 entry_keep3                                 inv    entry_keep3       A=entry_keep3_n
 entry_next3                                 ao22   entry_next3       A1=header_take3 A2=captured B1=!header_take3 B2=entry_keep3
 
-# the checked entry's bit, from the inverted entry decodes, which have slack where the true ones are critical
-keep_off1                                   or2    keep_off1         A=!entry1 B=entry_keep1_n
-keep_off01                                  oa21   keep_off01        A1=!entry0 A2=entry_keep0_n B=keep_off1
-keep_off3                                   or2    keep_off3         A=!entry3 B=entry_keep3_n
-keep_off23                                  oa21   keep_off23        A1=!entry2 A2=entry_keep2_n B=keep_off3
-drop_duplicates                             and2   drop_duplicates   A=keep_off01 B=keep_off23
+# the checked entry's bit, from a private copy of check_entry, since the entry decodes lie on the compare path and
+# a spare's load on them took it to -17.2 ps (run R39); the copies take check_entry's own D nets, with over 170 ps
+copy:u_intake.check_entry[0]                dff    check0_n          D=d:u_intake.check_entry[0] CLK=clk
+copy:u_intake.check_entry[1]                dff    check1_n          D=d:u_intake.check_entry[1] CLK=clk
+check0                                      inv    check0            A=check0_n
+check1                                      inv    check1            A=check1_n
+keep_off_low                                ao22   keep_off_low      A1=check0_n A2=entry_keep0_n B1=check0 B2=entry_keep1_n   # entries 0 and 1, inverted bits
+keep_off_high                               ao22   keep_off_high     A1=check0_n A2=entry_keep2_n B1=check0 B2=entry_keep3_n   # entries 2 and 3
+drop_duplicates                             ao22   drop_duplicates   A1=check1_n A2=keep_off_low B1=check1 B2=keep_off_high    # the checked entry's inverted bit
 
 # The duplicate term has no net of its own. It reaches a_present's D as three products of the compare, and each
 # is masked on a leg with slack to spare, so that no gate is added on the compare's critical leg.

@@ -189,6 +189,21 @@ proc net_timing {net} {
     return {1e6 0}
 }
 
+# the net on the D pin of a register, by its RTL name
+proc register_data_net {register} {
+    foreach inst [$::block getInsts] {
+        set prefix "$register\$"
+        set name [string map {\\ ""} [$inst getName]]
+        if {$name eq $register || [string equal -length [string length $prefix] $prefix $name]} {
+            set iterm [$inst findITerm D]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                return [$iterm getNet]
+            }
+        }
+    }
+    error "metal eco: no register $register with a D net"
+}
+
 # highest routing level of a net's wiring, 0 where it has none
 set metal_top_layer [expr {[info exists ::env(METAL_TOP_LEVEL)] ? $::env(METAL_TOP_LEVEL) : 5}]
 proc top_layer {net} {
@@ -214,7 +229,8 @@ set candidates {}
 set slacks {}
 dict for {name gate} $gates {
     dict for {pin signal} [dict get $gate pins] {
-        if {$signal in {old low clk ring_clk} || [dict exists $outputs $signal] || [dict exists $candidates $signal]} {
+        if {$signal in {old low clk ring_clk} || [dict exists $outputs $signal] || [dict exists $candidates $signal]
+                || [string match d:* $signal]} {
             continue
         }
         set key [expr {[string index $signal 0] eq "!" ? "[string range $signal 1 end] inverse" : "$signal true"}]
@@ -522,6 +538,8 @@ dict for {name gate} $gates {
                 }
             }
             incr moved_clocks
+        } elseif {[regexp {^d:(.*)$} $signal -> register]} {
+            set net [register_data_net $register]
         } elseif {$signal eq "old"} {
             if {$old eq ""} {
                 error "metal eco: gate $name takes old but splices no pin"
@@ -555,7 +573,9 @@ dict for {name gate} $gates {
     }
     attach $output_iterm $out_net
     $inst setDoNotTouch $hold
-    if {$kind eq "dff"} {
+    if {$kind eq "dff" && [regexp {^copy:(.*)$} $name -> original]} {
+        lappend aliases "$original [$inst getName] copy"
+    } elseif {$kind eq "dff"} {
         lappend aliases "$name [$inst getName] [expr {[dict get $gate stores] eq "value" ? "inverted" : ""}]"
     }
     set into [expr {[dict exists $splice_slacks $name] ? \
