@@ -3,6 +3,8 @@ EQCHECK_NETLIST ?= $(BUILD)/6_final.v
 EQCHECK_WALL ?= 1200
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 EQCHECK_WRAPPERS := ibc_clock_gate ibc_reset_sync
+# RTL whose synthesis stages guide the proof: a metal-only ECO's netlist keeps its base's synthesis
+EQCHECK_HINT_RTL ?= $(RTL_FILES)
 
 EQCHECK_LIBRARY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBRARIES = $(foreach vt,LVT SLVT,$(addprefix $(EQCHECK_LIBRARY_DIR)/asap7sc7p5t_, \
@@ -28,13 +30,15 @@ equivalence: $(EQCHECK_NETLIST) $(RTL_FILES) $(addprefix rtl/,$(addsuffix .v,$(E
 	mkdir -p $(EQCHECK_DIR)/inputs/stages $(EQCHECK_DIR)/synth
 	date +%s > $(EQCHECK_DIR)/start
 
-# reference and netlist of the whole design, without the scan outputs that the RTL ties to 0, and with the tree
-# stage's clock gate copies merged into their originals, which the checker cannot pair
+# reference and netlist of the whole design, without the scan outputs that the RTL ties to 0, with the tree
+# stage's clock gate copies merged into their originals, which the checker cannot pair, and with a metal-only ECO's
+# spare flops named after their registers (EQCHECK_NAMES, the connect stage's alias table)
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) --ignore-assertions $(EQCHECK_LIBRARY_FLAGS) \
 		--blackbox fakeram_256x128 --blackbox fakeregfile_64x64 --remove-port scan_out \
 		--findings $(EQCHECK_DIR)/inputs/$(TOP).findings.txt -o $(EQCHECK_DIR)/inputs/$(TOP).reference.v \
 		$(RTL_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }
 	python3 flow/merge_gate_copies.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/merged.v
+	$(if $(EQCHECK_NAMES),python3 eco/register_names.py $(EQCHECK_NAMES) $(EQCHECK_DIR)/merged.v $(EQCHECK_DIR)/merged.v)
 	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(EQCHECK_DIR)/merged.v \
 		> $(EQCHECK_DIR)/inputs/$(TOP).netlist.v
 	@grep -q '^ wire \[15:0\] scan_out;$$' $(EQCHECK_DIR)/inputs/$(TOP).netlist.v \
@@ -42,7 +46,7 @@ equivalence: $(EQCHECK_NETLIST) $(RTL_FILES) $(addprefix rtl/,$(addsuffix .v,$(E
 
 # inner stages of synthesis, which guide the proof
 	BUILD_DIR=$(EQCHECK_DIR) STAGES_DIR=$(EQCHECK_DIR)/inputs/stages SDC_MODE=flow TOP=$(TOP) LANES=$(LANES) \
-		THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" gatesyn tools/eqcheck_stages.tcl \
+		THREADS=$(THREADS) RTL_FILES="$(EQCHECK_HINT_RTL)" gatesyn tools/eqcheck_stages.tcl \
 		> $(EQCHECK_DIR)/stages.log 2>&1 || { tail -20 $(EQCHECK_DIR)/stages.log; exit 1; }
 
 # Synthesis reads the clock gate and reset synchronizer from flow/, so the RTL's own are proved equal to
