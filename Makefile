@@ -269,6 +269,10 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(NETLIST)
 
 eco: $(BUILD)/6_final.odb
 
+# the spare flops' registers, and the base's RTL, whose synthesis the ECO's netlist keeps, for the equivalence proof
+EQCHECK_NAMES := $(BUILD_DIR)/7_connect.alias
+EQCHECK_HINT_RTL := $(subst $(SOURCE),$(SPARE_BUILD)/src/,$(RTL_FILES))
+
 else ifeq ($(ECO),1)
 # release 1.0's final database, which the ECO starts from
 .PHONY: release-database

@@ -643,9 +643,10 @@ staged bit                              dff    ring_clk; D from the write-or-hol
 write or hold                           aoi22  step write enable with the inverted input register bit 16, or the
                                                register's own inverted output, in one gate
 reset                                   and2   the ring's synchronized reset clears the bit
-committed bit                           dff    ring_clk; its output carries the bit itself
-load or hold                            nor2,  loaded on a commit, held otherwise; the cluster's one aoi22 serves the
-                                        ao21   staged bit
+committed bit                           dff    ring_clk; stores the bit itself, like every register
+load or hold                            nor2,  loaded on a commit, held otherwise, with the staged and committed bits
+                                        ao21,  made true by the cluster's two inverters; the cluster's one aoi22
+                                        inv    serves the staged bit
 crossing word bit 38                    dff    ring_clk; loaded at a transfer start
 load or hold                            nand2, from the inverted transfer start, which is the only polarity with slack
                                         oa21   near the spare
@@ -658,17 +659,18 @@ table entries 0 to 3                    dff,   clk; loaded when the entry's head
                                         aoi22, through ao22 and an inverter, since a cluster holds one aoi22
                                         ao22,
                                         inv
-checked entry's bit                     or2,   the entry selected by ``check_entry``, from the inverted entry decodes,
-                                        oa21,  which have slack where the true ones lie on the compare path
-                                        and2
+copy of ``check_entry``                 dff,   two flops on ``check_entry``'s own D nets, which have over 170 ps of
+                                        inv    slack, so that the select loads none of the entry decodes, which lie on
+                                               the compare path
+checked entry's bit                     ao22   the entry's inverted bit, selected by the copy in two levels
 duplicate mask                          and2,  the duplicate term has no net of its own: it reaches ``a_present``'s D as
                                         ao21   three products of the compare. Each product is masked on a leg with 96 to
                                                346 ps of slack, so no gate is added on the 15 ps compare leg
 ======================================  =====  =========================================================================
 
-The ECO takes 8 flops and 24 gates from 8 clusters. The core registers keep their flops on their ``clk`` leaf nets,
-and the three ring registers' clock pins move to the nearest ``ring_clk`` leaf net, so no clock buffer is added and
-the tree of ``clk`` loses three sinks. The new flops are not on the scan chains.
+The ECO takes 10 flops and 26 gates from 7 clusters. Every flop keeps its clock pin: the three ring registers take
+the flops of the cluster among the ring logic, which are on ``ring_clk``, and the core registers take flops on
+``clk``, so no clock net changes. The new flops are not on the scan chains.
 
 Nets and layers
 ~~~~~~~~~~~~~~~

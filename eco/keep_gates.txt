@@ -18,8 +18,9 @@ committed_next                              ao21   committed_next    A1=commit A
 
 # crossing word bit 38, loaded at a transfer start
 u_ring.u_frame.config_data[38]              dff    crossing_n        D=crossing_next CLK=ring_clk
-crossing_hold                               nand2  crossing_hold     A=!config_start B=crossing_n
-crossing_next                               oa21   crossing_next     A1=!config_start A2=committed B=crossing_hold
+start_n                                     inv    start_n           A=config_start                                           # the inverted start's net is near its slew limit with 39 loads (run R40)
+crossing_hold                               nand2  crossing_hold     A=start_n B=crossing_n
+crossing_next                               oa21   crossing_next     A1=start_n A2=committed B=crossing_hold
 
 # read back at address 2
 read_keep                                   nor2   read_keep         A=!read2 B=keep_n                                       # only the inverted select exists as a net

@@ -204,6 +204,16 @@ proc register_data_net {register} {
     error "metal eco: no register $register with a D net"
 }
 
+# worst slew at a net's loads, in ps
+proc net_slew {net} {
+    set worst 0.0
+    set timing_net [get_nets -quiet [string map {\[ \\\[ \] \\\]} [$net getName]]]
+    foreach pin [get_pins -quiet -of_objects $timing_net -filter "direction == input"] {
+        set worst [expr {max($worst, [bounded [get_property $pin slew_max]])}]
+    }
+    return $worst
+}
+
 # highest routing level of a net's wiring, 0 where it has none
 set metal_top_layer [expr {[info exists ::env(METAL_TOP_LEVEL)] ? $::env(METAL_TOP_LEVEL) : 5}]
 proc top_layer {net} {
@@ -256,6 +266,17 @@ dict for {name gate} $gates {
         }
         if {![llength $kept]} {
             set kept [list [lindex $scored 0 0]]
+        }
+        # A net whose slew at SS is already near the 320 ps limit would pass it with one more load (run R40), so
+        # copies under 250 ps come first.
+        set easy {}
+        foreach net $kept {
+            if {[net_slew $net] < 250.0} {
+                lappend easy $net
+            }
+        }
+        if {[llength $easy]} {
+            set kept $easy
         }
         # A net wired above the layers that the ECO may change would be rerouted there when it gains a branch, so
         # copies wired on the low layers alone come first.

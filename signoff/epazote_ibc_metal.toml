@@ -63,7 +63,7 @@ reason = "request and acknowledge of the four-phase configuration and status han
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_frame.config_data", "*u_core.status_data", "spare_c57_dff_0"]
+from = ["*u_frame.config_data", "*u_core.status_data", "spare_c56_dff_2"]
 reason = "held from before the request rises until the acknowledge returns, and captured on the synchronized request; bit 38 of the configuration word, u_frame.config_data[38] of the RTL, is the spare flop that the ECO took for it (reports/metal_gates.rpt of the ECO's build)"
 
 # Goals of the ECO, set before its first run: no cell added, removed, moved or resized, at most 60 nets routed

@@ -1,0 +1,104 @@
+R34 to R41: release 1.4, the base with spare cells and the metal-only ECO
+==========================================================================
+
+The base is release 1.3's RTL implemented again at 645 ps with spare cells (``make GRADE=spare``, in
+``build/epazote_ibc_spare``), and the ECO maps the ``KEEP_DUPLICATES`` change onto its spares (``make ECO=3``, in
+``build/epazote_ibc_metal``). The base's goals were set in ``signoff/epazote_ibc_spare.toml`` at commit 63dd478,
+before its first layout run ended, and the ECO's in ``signoff/epazote_ibc_metal.toml`` at commit f090bc6, before its
+first run; none was changed after. Every layout run used eight threads, and the ECO's stages four in the trials.
+
+R34: first base
+---------------
+
+Release 1.3's flow with ``spare/spares.tcl`` after the timed global placement: 70 clusters on a 10 x 7 grid
+(29.4 x 26.0 um), 1,190 spare cells and 70 tie cells, every row point within 23.1 um of a whole cluster. Placement
+ended at +22.4 ps on the layout tool's estimates (release 1.3: +9.9 ps), and routing and the post-route stages
+closed at +5.7 ps setup and +5.8 ps hold on the open extractor's parasitics. Two goals of the base were missed or
+left to chance:
+
+- 1,452 hold cells against the goal of 1,346. With every hold cell removed, FF hold read -40.1 ps (release 1.3:
+  -22.5 ps), and the hold stage put 1,452 back.
+- The last stage's skew step found a worst pair of 54.5 ps, under its 55 ps bound by chance of placement, so it
+  did nothing; the row-select gates still had one buffer level more than their neighbours (review finding 4).
+
+R35: clock gate copies
+----------------------
+
+Trials on copies of release 1.3's databases traced the extra level: each of the six row-select gates clocks 128
+registers in two columns 19 to 38 um apart, and the tree builder reached both columns through a level of branch
+buffers under the gate, while the segment gates drive their three or four leaves directly. It balanced the two by
+tapping the row-select gates earlier, so their branches part near the root with 14.1 ps of common-path credit. The
+tree stage (``spare/cts.tcl``) now copies each row-select gate and splits its registers at the widest gap that
+leaves a quarter on each side. On release 1.3's placement the routed worst pair fell from 60.9 to 46.2 ps at SS,
+and every gate drives its leaves directly. The builder's own gate copying was tried first and rejected: 206 copies,
+enable paths from -17.0 to -21.9 ps after repair, 765 hold buffers against 606.
+
+The base with the copies was stopped after its hold stage, which again put back 1,486 hold cells. The equivalence
+proof could not pair the copies (undecided after 944 s on the trial netlist), so the proof now merges each copy
+into its original first (``flow/merge_gate_copies.py``), which checks that both take clock, enable and test enable
+from the same nets through buffers and inverter pairs; the trial netlist then proved equal in 35 s, and the script
+failed on a copy whose enable was moved to ``scan_en``.
+
+R36: the ECO on the first base, trials
+--------------------------------------
+
+The ECO's connect stage took 32 spares in 8 clusters on R34's base and changed 69 nets. Routed with every other
+net held, on M2 to M5, V5 and M6 changed on four nets (a ``clk`` leaf net that lost a ring flop's clock pin and
+three tap nets), and 3 DRC markers (end-of-line spacing on M2 at a spare's pin) stayed; on M2 to M6 one net changed
+M7; on M2 to M7 the 3 markers stayed. These runs led to ring-clocked spare flops in the cluster among the ring
+logic, and to taps wired on the low layers first.
+
+R37: hold repair on the missed ends
+-----------------------------------
+
+The layout tool's hold repair also pads ends that already meet the margin: after release 1.3's hold stage, 1,109
+of its 1,346 hold cells sat on paths with 20 to 40 ps of hold slack at FF, and the census's 917 removable cells
+were of that kind (review finding 5). The census now reads the open extractor's parasitics before the constraints,
+as the hold stage times them, and the base repairs the missed ends alone. Its hold stage then put back 513 cells
+(FF hold +4.2 ps), but the size stage stopped at -5.0 ps of FF hold, below its margin.
+
+R38: the base
+-------------
+
+The size stage may now leave hold under the margin where hold is repaired on missed ends, and a last stage
+(``spare/hold_last.tcl``) repairs the missed ends again: one cell. The last stage's skew step found a worst pair of
+50.3 ps and did nothing.
+
+==========================  ===========  ===========  ===========
+figure                      R34          R38          release 1.3
+==========================  ===========  ===========  ===========
+hold cells                  1,452        514          1,346
+worst pair at SS            54.5 ps      50.3 ps      56.5 ps
+setup, open extractor       +5.7 ps      +6.1 ps      +5.0 ps
+hold, open extractor        +5.8 ps      +4.2 ps      +5.1 ps
+logic cell area             11,844.7     11,763.1     11,899.3
+==========================  ===========  ===========  ===========
+
+R39: the ECO on the base
+------------------------
+
+On R38's base the plan's routing on M2 to M5, with V5 to M9 held, changed V5 to M7 on one net, the configuration
+capture's (``_027887_``, wired on M4 in the base), whose new branch the router took over M6 and M7 although the
+range asked for M5; the capture's inverse, tapped in its place, went the same way (``_027888_``). The held layers
+are therefore those of the supply mesh, V7 and up, and the changed nets are still asked to keep to M2 to M5.
+
+The first routed ECO then missed setup at SS by 17.2 ps: the spare that decoded entry 0 loaded the decode's net
+(``net2677``, 42 ps of slack before the ECO) with 23 um of wire, on the compare path into ``a_present``. Decoding
+entry 0 from the other three entries' decodes instead put two more levels on the select and read -80.1 ps. The
+final table takes a private copy of ``check_entry`` in two spare flops on ``check_entry``'s own D nets (over 170 ps
+of slack), so that the select loads none of the decodes, and selects the entry's bit in two AO22 levels.
+
+=================================  ===========
+figure                             final ECO
+=================================  ===========
+spares taken                       36 in 7 clusters (10 dff, 26 gates)
+clock pins moved                   0
+nets changed and routed again      66
+layers changed                     M1 to M5 and V0 to V4, and V5 to M7 on one net (15 shapes)
+router DRC markers                 0
+setup, open extractor              +0.9 ps (base +6.1 ps)
+hold, open extractor               +4.2 ps (base +4.2 ps)
+=================================  ===========
+
+The worst setup path is now ``seed_valid`` into ``u_intake.tile_h8[2][8]``, through the header-take net of entry 2
+that the entry bit's select taps (15 ps of slack before the ECO, no copy with more).
