@@ -548,10 +548,11 @@ port               setup SS,    setup SS,    hold FF,     hold FF,
 
 The ring ports keep more than 9 ns of setup slack. The grade's inputs carry their hold delay in their own port
 buffers (hold-buffer cells on 335 ports), so the hold at most input pins improved by 9 to 28 ps at FF, while
-``src_valid``, whose buffer stayed fast, lost 3.7 ps. The view check
-found the grade's SS model 5.6 ps optimistic on the setup of ``src_valid`` and its FF model 2.8 ps pessimistic on
-its hold, against the 2.0 ps that the check allows, and this stands open (``signoff/pending``). The chip should
-take ``src_valid``'s setup from the netlist and SPEF, or allow 6 ps on it.
+``src_valid``, whose buffer stayed fast, lost 3.7 ps. The views of run R32 read ``src_valid`` 5.6 ps optimistic in
+setup at SS, since the model writer did not follow the full adders' arcs from their carry output to their sum, and
+2.8 ps apart in hold at FF, since it timed two inputs of one gate as switching together. The views are now written
+one gate input at a time with those arcs carried, and on the same layout every port lies within 1.10 ps of the
+block at SS and 0.59 ps at FF (``make GRADE=fast handoff``).
 
 ==============================  ===============  ===============
 figure                          release 1.2      grade
@@ -598,3 +599,35 @@ Not checked
 * The power comes from an activity run without cell delays, so glitch power is left out.
 * A breach of the seed link's readiness rule has no test, since it needs a sender that breaks the rule.
 * The hand-off views were checked against the block's own layout only. No chip-level analysis has read them.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.55 GHz grade on a base with spare cells (``make GRADE=spare``), with one functional change put
+in by a metal-only ECO (``make ECO=3``). Its outline, ports, pin placement, clocks, port budgets and timing views are
+those of release 1.3, and its LEF is held to release 1.1's like the grade's.
+
+The ECO adds ``KEEP_DUPLICATES``, bit 16 of the ring register ``STEP_LIMIT`` (address 0x02). It is read and written
+with the rest of ``STEP_LIMIT``, staged, and passed to the core by a commit (``CONTROL`` bit 0) with the whole
+configuration set, and it applies from the next block header that the core takes. It resets to 0 on a ring reset.
+
+================  =============================================================================================
+value             behavior
+================  =============================================================================================
+0 (reset)         A seed whose vector equals that of a lower-index seed of its block is dropped at intake, as in
+                  releases 1.1 to 1.3. Every result, count and throughput figure of release 1.3 holds.
+1                 Every seed is refined, as in release 1.0. The results are the same, since a refined duplicate
+                  ends where its lower-index copy ends and the lower index wins the tie, but the block takes the
+                  cycles of release 1.0 (645.6 cycles per block on the duplicate workload against 539.6, run
+                  R41), and ``LANE_BUSY`` and ``WORK_CYCLES`` count the duplicates' work.
+================  =============================================================================================
+
+Software that needs release 1.0's timing or counters sets the bit together with the step limit (for example
+``STEP_LIMIT = 0x00010008``) and commits the set. A write of ``STEP_LIMIT`` with bit 16 at 0 clears it, so software
+that writes only the step limit keeps release 1.1's behavior. The new registers are a staged, a committed and a
+crossing copy in the ring domain, and a core copy and one bit for each of the four block table entries in the core
+domain. The crossing copy travels in the existing configuration handshake, so the resets and crossings behave as
+before. The ECO's registers are not on the scan chains.
+
+The layout keeps every cell of the base in place, and the changed wiring lies on M1 to M7 and V0 to V6; the supply
+mesh (V7, M8, V8 and M9) and the pins are unchanged.
