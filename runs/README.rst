@@ -81,6 +81,22 @@ R32  grade, skew step,   321d96c    +4.9    0       +5.1     -         0    11,7
 R33  make signoff of     e9ae7d4    +4.9    0       +5.1     -         0    11,700    72,525  ``grade.rst``
      four releases,
      release
+R34  base, first flow     63dd478    +5.7    0       +5.8     -         0    11,845    72,525  ``release_1_4.rst``
+     to the last stage
+R35  base, gate copies,   f9121bf    -       -       -        -         -    -         72,525  ``release_1_4.rst``
+     stopped at hold
+R36  ECO trials on R34    f090bc6    -       -       -        -         3    -         -       ``release_1_4.rst``
+R37  base, missed-end     f9121bf    -       -       -5.0     -         0    11,763    72,525  ``release_1_4.rst``
+     hold, size stop
+R38  base, final flow     3ac89eb    +6.1    0       +4.1     -         0    11,763    72,525  ``release_1_4.rst``
+R39  ECO on R38, layer    fb939e0    -80.1   -       +4.2     -         0    -         -       ``release_1_4.rst``
+     and timing trials
+R40  whole sign-off,      3ac89eb    +6.1    0       +4.1     -         0    11,763    72,525  ``release_1_4.rst``
+     base and ECO
+R41  ECO, whole           cd909ad    +0.7    0       +4.1     -         0    11,763    73,212  ``release_1_4.rst``
+     sign-off, record
+R42  base, whole          28c3b57    +6.1    0       +4.1     -         0    11,763    72,525  ``release_1_4.rst``
+     sign-off, record
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
@@ -91,3 +107,9 @@ Runs R27 to R32 are those of the 1.55 GHz grade at 645 ps (``signoff/epazote_ibc
 ``runs/signoff.csv`` are named ``epazote_ibc_fast``, from run R32. R27 and R28 read slack on the open extractor's
 parasitics after routing and in a post-route stage, R29's figures are in its record, and R30 to R32 are sign-off
 figures.
+
+Runs R34 to R42 are release 1.4's: the base (``signoff/epazote_ibc_spare.toml``, rows ``epazote_ibc_spare`` from
+run R42) and the metal-only ECO (``signoff/epazote_ibc_metal.toml``, rows ``epazote_ibc_metal`` from run R41).
+Slack of R34 to R39 is the open extractor's after the post-route stages or the ECO, and of R40 to R42 sign-off's.
+The ECO's cells are those of its resynthesized patched RTL. The base's and the ECO's floorplan pictures are the
+same (``layout_spare.png``).

@@ -88,17 +88,61 @@ entry 0 from the other three entries' decodes instead put two more levels on the
 final table takes a private copy of ``check_entry`` in two spare flops on ``check_entry``'s own D nets (over 170 ps
 of slack), so that the select loads none of the decodes, and selects the entry's bit in two AO22 levels.
 
-=================================  ===========
-figure                             final ECO
-=================================  ===========
-spares taken                       36 in 7 clusters (10 dff, 26 gates)
-clock pins moved                   0
-nets changed and routed again      66
+The inverted transfer start that the crossing word's load took carried 39 loads, and two more spare inputs took its
+slew to 355.5 ps at SS against the 320 ps limit (42 pins over in sign-off run R40), so the start is now tapped on
+its unloaded copy through a spare inverter, and taps within 70 ps of the limit come last.
+
+=================================  ===========================================================
+figure                             final ECO (commit cd909ad)
+=================================  ===========================================================
+spares taken                       37 in 7 clusters (10 dff, 27 gates)
+clock pins moved                   0 (the ring registers take the ring cluster's ring_clk flops)
+nets changed and routed again      67
 layers changed                     M1 to M5 and V0 to V4, and V5 to M7 on one net (15 shapes)
 router DRC markers                 0
 setup, open extractor              +0.9 ps (base +6.1 ps)
 hold, open extractor               +4.2 ps (base +4.2 ps)
-=================================  ===========
+=================================  ===========================================================
 
 The worst setup path is now ``seed_valid`` into ``u_intake.tile_h8[2][8]``, through the header-take net of entry 2
 that the entry bit's select taps (15 ps of slack before the ECO, no copy with more).
+
+R40: first sign-off runs
+------------------------
+
+The base's whole sign-off run passed every check but ``record``, since ``runs/signoff.csv`` held no row of its
+configuration yet. The ECO's run on the table before the inverter failed ``electrical`` (the slew above),
+``crossings`` (the bit 38 flop had changed spare), ``equiv`` and ``goals``.
+
+R41: the ECO's sign-off, recorded
+---------------------------------
+
+``signoff run signoff/epazote_ibc_metal.toml --record`` on the final ECO: SIGNOFF FAIL with 27 checks passed, and
+two failed, both listed in ``signoff/pending``::
+
+    FAIL  equiv        registers: 512 of 10931 registers' next states are undecided: g_lane[0].u_lane.column_held[100], ...
+    FAIL  goals        fail nets_rerouted: 67 (at most 60)
+    PASS  frozen       11 of 11 items passed
+    PASS  rtl          7 of 7 items passed
+
+The frozen checks held ports, pins, pin order, outline, the base's cells and places with their fill
+(``base_layers``) and the layers from V7 up, and counted 0 cells added, removed, moved or resized. Setup +0.7 ps and
+hold +4.1 ps in both modes at SS and FF, power 176.8 mW, cell area 11,763 um2, IR 2.35%, mutants 27 of 30 and 18 of
+20, coverage 100% and 99.5%, and the bench's ``keep_duplicates`` run on the netlist and RTL gave 645.6 cycles per
+block with the bit set, release 1.0's RTL figure at 645 ps.
+
+The undecided registers are the lanes' ``column_held``: the resynthesized patched RTL that ``equiv`` compares with
+maps the lane datapath otherwise than the base's synthesis, which the ECO keeps. The project's own proof of the
+ECO's netlist against the patched RTL (``make ECO=3 equivalence``) was undecided as well, with its hints from the
+patched RTL's synthesis, from the base's, in the settled mode and without hints, each within its 1,200 s budget,
+with the checker naming paired registers that differ at ``md_valid`` but no trace. It stays in the ECO's
+``make signoff`` list as a miss and left ``make ci``. The ECO's own steps passed: check-floorplan (with 37 spares
+taken), check-route, skew (50.3 ps and 30.7 ps), stall paths, scan shift, hold cells (514), leakage, four-state
+check, the assertion runs and the picture. ``make ECO=3 handoff`` wrote and checked its views: LEF of release 1.1's
+size and 517 pins, Liberty within 1.09 ps at SS and 0.62 ps at FF.
+
+R42: the base's sign-off, recorded
+----------------------------------
+
+``signoff run signoff/epazote_ibc_spare.toml --record`` on the base of R38: see the run table and
+``runs/signoff.csv``.

@@ -91,6 +91,58 @@ epazote_ibc_fast,setup_slack_ns,0.004902
 epazote_ibc_fast,synth_cells,72525
 epazote_ibc_fast,timed_endpoints,48556
 epazote_ibc_fast,wire_length_um,739937
+epazote_ibc_metal,bench_blocks_16x16,124
+epazote_ibc_metal,bench_blocks_8x8,122
+epazote_ibc_metal,bench_blocks_per_second,2.43378e+06
+epazote_ibc_metal,bench_cycles,163431
+epazote_ibc_metal,bench_cycles_per_block,637
+epazote_ibc_metal,bench_cycles_per_block_16x16,1120.7
+epazote_ibc_metal,bench_cycles_per_block_8x8,145.4
+epazote_ibc_metal,bench_duplicates_blocks_16x16,123
+epazote_ibc_metal,bench_duplicates_blocks_8x8,117
+epazote_ibc_metal,bench_duplicates_blocks_per_second,2.87346e+06
+epazote_ibc_metal,bench_duplicates_cycles_per_block,539.6
+epazote_ibc_metal,bench_duplicates_cycles_per_block_16x16,973.9
+epazote_ibc_metal,bench_duplicates_cycles_per_block_8x8,82.9
+epazote_ibc_metal,bench_duplicates_lane_occupancy_pct,84.3
+epazote_ibc_metal,bench_duplicates_schedule_cycles_per_block,534.3
+epazote_ibc_metal,bench_duplicates_stall_share_pct,0.98
+epazote_ibc_metal,bench_keep_duplicates_blocks_16x16,123
+epazote_ibc_metal,bench_keep_duplicates_blocks_8x8,117
+epazote_ibc_metal,bench_keep_duplicates_blocks_per_second,2.40145e+06
+epazote_ibc_metal,bench_keep_duplicates_cycles_per_block,645.6
+epazote_ibc_metal,bench_keep_duplicates_cycles_per_block_16x16,1146.2
+epazote_ibc_metal,bench_keep_duplicates_cycles_per_block_8x8,119.3
+epazote_ibc_metal,bench_keep_duplicates_lane_occupancy_pct,91.5
+epazote_ibc_metal,bench_keep_duplicates_quiet_blocks_16x16,123
+epazote_ibc_metal,bench_keep_duplicates_quiet_blocks_8x8,117
+epazote_ibc_metal,bench_keep_duplicates_quiet_blocks_per_second,2.42789e+06
+epazote_ibc_metal,bench_keep_duplicates_quiet_cycles_per_block,638.6
+epazote_ibc_metal,bench_keep_duplicates_quiet_cycles_per_block_16x16,1133.7
+epazote_ibc_metal,bench_keep_duplicates_quiet_cycles_per_block_8x8,118
+epazote_ibc_metal,bench_keep_duplicates_quiet_lane_occupancy_pct,91.5
+epazote_ibc_metal,bench_keep_duplicates_quiet_schedule_cycles_per_block,638.6
+epazote_ibc_metal,bench_keep_duplicates_quiet_stall_share_pct,0
+epazote_ibc_metal,bench_keep_duplicates_schedule_cycles_per_block,638.6
+epazote_ibc_metal,bench_keep_duplicates_stall_share_pct,1.09
+epazote_ibc_metal,bench_lane_occupancy_pct,94.1
+epazote_ibc_metal,bench_schedule_cycles_per_block,630
+epazote_ibc_metal,bench_stall_cycles,1722
+epazote_ibc_metal,bench_stall_share_pct,1.1
+epazote_ibc_metal,bench_turnaround_cycles,14
+epazote_ibc_metal,cell_area_um2,11763.1
+epazote_ibc_metal,core_area_um2,53458.4
+epazote_ibc_metal,die_area_um2,55532.3
+epazote_ibc_metal,excepted_endpoints,2642
+epazote_ibc_metal,exceptions,12
+epazote_ibc_metal,hold_slack_ns,0.004143
+epazote_ibc_metal,max_delays_ns,10.645
+epazote_ibc_metal,period_ns,0.645
+epazote_ibc_metal,power_mw,176.81
+epazote_ibc_metal,setup_slack_ns,0.000727
+epazote_ibc_metal,synth_cells,73212
+epazote_ibc_metal,timed_endpoints,48588
+epazote_ibc_metal,wire_length_um,741297
 epazote_ibc_power,bench_blocks_16x16,124
 epazote_ibc_power,bench_blocks_8x8,122
 epazote_ibc_power,bench_blocks_per_second,2.21398e+06
