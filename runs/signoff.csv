@@ -178,3 +178,37 @@ epazote_ibc_power,standard_cell_power_mw,58.3556
 epazote_ibc_power,synth_cells,71600
 epazote_ibc_power,timed_endpoints,48176
 epazote_ibc_power,wire_length_um,764583
+epazote_ibc_spare,bench_blocks_16x16,124
+epazote_ibc_spare,bench_blocks_8x8,122
+epazote_ibc_spare,bench_blocks_per_second,2.43378e+06
+epazote_ibc_spare,bench_cycles,163431
+epazote_ibc_spare,bench_cycles_per_block,637
+epazote_ibc_spare,bench_cycles_per_block_16x16,1120.7
+epazote_ibc_spare,bench_cycles_per_block_8x8,145.4
+epazote_ibc_spare,bench_duplicates_blocks_16x16,123
+epazote_ibc_spare,bench_duplicates_blocks_8x8,117
+epazote_ibc_spare,bench_duplicates_blocks_per_second,2.87346e+06
+epazote_ibc_spare,bench_duplicates_cycles_per_block,539.6
+epazote_ibc_spare,bench_duplicates_cycles_per_block_16x16,973.9
+epazote_ibc_spare,bench_duplicates_cycles_per_block_8x8,82.9
+epazote_ibc_spare,bench_duplicates_lane_occupancy_pct,84.3
+epazote_ibc_spare,bench_duplicates_schedule_cycles_per_block,534.3
+epazote_ibc_spare,bench_duplicates_stall_share_pct,0.98
+epazote_ibc_spare,bench_lane_occupancy_pct,94.1
+epazote_ibc_spare,bench_schedule_cycles_per_block,630
+epazote_ibc_spare,bench_stall_cycles,1722
+epazote_ibc_spare,bench_stall_share_pct,1.1
+epazote_ibc_spare,bench_turnaround_cycles,14
+epazote_ibc_spare,cell_area_um2,11763.1
+epazote_ibc_spare,core_area_um2,53458.4
+epazote_ibc_spare,die_area_um2,55532.3
+epazote_ibc_spare,excepted_endpoints,2624
+epazote_ibc_spare,exceptions,12
+epazote_ibc_spare,hold_slack_ns,0.004143
+epazote_ibc_spare,max_delays_ns,10.645
+epazote_ibc_spare,period_ns,0.645
+epazote_ibc_spare,power_mw,176.808
+epazote_ibc_spare,setup_slack_ns,0.006138
+epazote_ibc_spare,synth_cells,72525
+epazote_ibc_spare,timed_endpoints,48568
+epazote_ibc_spare,wire_length_um,740168
