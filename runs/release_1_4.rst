@@ -152,4 +152,4 @@ IR 2.35%, 79,769 placed cells (72,525 synthesized) at 64.9% utilization, mutants
 SLVT 9.6% (bound 25%), skew 50.3 ps and 30.7 ps, leakage 1,278.1 uW at SS, scan shift, stall paths, four-state
 check, equivalence (30 s) and the assertion runs.
 
-A longer proof of the ECO's netlist, 3,000 s at four threads with the base's hints, was undecided as well.
+A proof of the ECO's netlist with a 3,000 s budget at four threads and the base's hints stopped undecided after 14 minutes, with no relation between the registers found.
