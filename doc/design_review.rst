@@ -496,9 +496,10 @@ word's hold and ``check_seed`` 0, and found them to agree. The rows below are th
        pin and 25 um of wire cost about 31 ps on an INVx1 driver at SS, more than a tap with 14 to 40 ps of slack
        has.
      - serious
-     - The connect stage takes a tap copy with at least 40 ps of setup slack where one exists, and the ECO's
-       routed layout is timed on the open extractor's parasitics and by sign-off.
-     - the ECO stage's timing and sign-off slack of the ECO's layout
+     - The connect stage takes a tap copy with at least 40 ps of setup slack and under 250 ps of slew where one
+       exists. The load was seen on entry 0's decode (-17.2 ps, run R39), so the entry select takes a private copy
+       of ``check_entry`` from its D nets. The ECO keeps +0.7 ps at sign-off, on entry 2's header-take tap.
+     - ``make ECO=3 check-route``, sign-off slack of run R41
    * - MR-3
      - The connect stage's random patterns almost never make a 32-bit seed compare true, so its check of
        ``a_present`` passes with a mask missing or on the wrong leg. A tap picked by function alone can also be
