@@ -545,7 +545,7 @@ eco-ci:
 	$(MAKE) --no-print-directory ECO=1 ci
 
 metal-ci:
-	$(MAKE) --no-print-directory ECO=3 ci
+	$(MAKE) --no-print-directory GRADE= ECO=3 ci
 
 metal-function:
 	$(call run_steps,ci,$(METAL_FUNCTION_STEPS))
@@ -621,7 +621,7 @@ power-signoff:
 	$(MAKE) --no-print-directory ECO=2 signoff
 
 metal-signoff:
-	$(MAKE) --no-print-directory ECO=3 signoff
+	$(MAKE) --no-print-directory GRADE= ECO=3 signoff
 
 # per-class path table, pictures for runs/ and the congestion hotspot
 # FINAL_DEF is the database of the ECO stage, SIGNOFF_OUT the folder of the last `signoff run` (parasitics/SS.spef
