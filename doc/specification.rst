@@ -648,8 +648,9 @@ load or hold                            nor2,  loaded on a commit, held otherwis
                                         ao21,  made true by the cluster's two inverters; the cluster's one aoi22
                                         inv    serves the staged bit
 crossing word bit 38                    dff    ring_clk; loaded at a transfer start
-load or hold                            nand2, from the inverted transfer start, which is the only polarity with slack
-                                        oa21   near the spare
+load or hold                            inv,   from the transfer start's unloaded copy through an inverter, since
+                                        nand2, the inverted start's net carries 39 loads near its slew limit
+                                        oa21
 read back                               nor2,  address-2 read select with the staged bit, ORed into ``ring_out_data[16]``
                                         or2    ahead of its port buffer, which keeps its size
 core copy                               dff,   clk; loaded on the capture of a transfer, with an inverter for the
@@ -668,7 +669,7 @@ duplicate mask                          and2,  the duplicate term has no net of 
                                                346 ps of slack, so no gate is added on the 15 ps compare leg
 ======================================  =====  =========================================================================
 
-The ECO takes 10 flops and 26 gates from 7 clusters. Every flop keeps its clock pin: the three ring registers take
+The ECO takes 10 flops and 27 gates from 7 clusters. Every flop keeps its clock pin: the three ring registers take
 the flops of the cluster among the ring logic, which are on ``ring_clk``, and the core registers take flops on
 ``clk``, so no clock net changes. The new flops are not on the scan chains.
 
@@ -676,7 +677,7 @@ Nets and layers
 ~~~~~~~~~~~~~~~
 
 The nets that change are the new gates' inputs and outputs, the tap nets that gain a load, the tie nets of the
-clusters whose spares are taken, and the nets of the spliced pins: 66 nets. Only these are routed again, by the
+clusters whose spares are taken, and the nets of the spliced pins: 67 nets. Only these are routed again, by the
 stage ``eco/metal_route.tcl``. In a session of its own every other net's wiring becomes fixed special wiring, and
 the changed nets keep their sound wires and are asked to route their new pieces on M2 to M5. The router takes that
 range as a request: on the base of run R38 it kept every changed net to it but the configuration capture's net
