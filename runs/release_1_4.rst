@@ -153,3 +153,13 @@ SLVT 9.6% (bound 25%), skew 50.3 ps and 30.7 ps, leakage 1,278.1 uW at SS, scan 
 check, equivalence (30 s) and the assertion runs.
 
 A proof of the ECO's netlist with a 3,000 s budget at four threads and the base's hints stopped undecided after 14 minutes, with no relation between the registers found.
+
+CI on a clean clone
+-------------------
+
+A clean clone of commit 9d5009f ran ``bash .ci/run`` with an empty HOME and passed in 1,759 s (29 min 19 s): the
+releases' lists (10 passed), the base's list ending with the ECO's layout list (7 and 3 passed), and the ECO's
+function list (3 passed). It built the base's final DEF (3590eecc) and the ECO's (9e4aa024) byte for byte as in
+runs R42 and R41, and releases 1.0 to 1.2 unchanged (e8fbacc0, 9ea093e2, f6bcfa52). The first clone, of commit
+28c3b57, stopped at the ECO's list, which inherited the base's GRADE from the command line; commit 9d5009f passes
+it empty.
