@@ -269,9 +269,33 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.sum $(NETLIST)
 
 eco: $(BUILD)/6_final.odb
 
-# the spare flops' registers, and the base's RTL, whose synthesis the ECO's netlist keeps, for the equivalence proof
+# The ECO's new netlist, which sign-off's equiv compares the final netlist with ([files] synth): the base's
+# synthesized netlist with the gate table applied, each gate named after the spare that the connect stage took for
+# it, its taps found by function on that netlist, and its next states checked as the connect stage checks the
+# layout's.
+ECO_NETLIST := $(BUILD)/eco_netlist/$(TOP).v
+ECO_NETLIST_FILES := eco/patch_netlist.py eco/find_nets.py eco/cone_edit.py eco/keep_taps.txt eco/keep_check.txt \
+	eco/keep_gates.txt
+$(ECO_NETLIST): $(BUILD)/6_final.v $(ECO_NETLIST_FILES)
+	@mkdir -p $(@D)
+	python3 eco/find_nets.py --netlist $(SPARE_BUILD)/synth/$(TOP).v --targets eco/keep_taps.txt \
+		--taps $(@D)/taps.tsv --patterns 16384 > $(@D)/taps.rpt || { tail -5 $(@D)/taps.rpt; exit 1; }
+	python3 eco/patch_netlist.py --netlist $(SPARE_BUILD)/synth/$(TOP).v --gates eco/keep_gates.txt \
+		--taps $(@D)/taps.tsv --spares $(BUILD)/reports/metal_gates.rpt --final $(BUILD)/6_final.v --output $@.new
+	python3 eco/find_nets.py --netlist $@.new --targets eco/keep_check.txt --alias $(BUILD)/7_connect.alias \
+		--patterns 16384 > $(@D)/check.rpt || { rm -f $@.new; tail -5 $(@D)/check.rpt; exit 1; }
+	@tail -1 $(@D)/check.rpt
+	mv $@.new $@
+
+.PHONY: eco-netlist
+eco-netlist: $(ECO_NETLIST)
+signoff-run: $(ECO_NETLIST)
+
+# The own proof compares the final netlist with the new netlist, both with the spare flops named after their
+# registers (the connect stage's alias table). Against the patched RTL it was undecided in every form (run R41).
 EQCHECK_NAMES := $(BUILD_DIR)/7_connect.alias
-EQCHECK_HINT_RTL := $(subst $(SOURCE),$(SPARE_BUILD)/src/,$(RTL_FILES))
+EQCHECK_REFERENCE_NETLIST := $(ECO_NETLIST)
+equivalence: $(ECO_NETLIST)
 
 else ifeq ($(ECO),1)
 # release 1.0's final database, which the ECO starts from
@@ -501,9 +525,7 @@ CI_STEPS := function bench-assert gds check-floorplan check-route signoff-early 
 else ifeq ($(GRADE),spare)
 CI_STEPS := lock gds check-floorplan check-route signoff-early equivalence metal-ci
 else ifeq ($(ECO),3)
-# The ECO's own proof is undecided (run R41) and stays in its make signoff list as a listed miss; CI proves the
-# base's netlist, and sign-off's RTL comparison and gate-level bench cover the ECO's.
-CI_STEPS := gds check-floorplan check-route
+CI_STEPS := gds check-floorplan check-route equivalence
 METAL_FUNCTION_STEPS := function bench-assert xcheck
 else ifeq ($(ECO),0)
 CI_STEPS := function unit bench-assert gds check-floorplan check-route signoff-early equivalence xcheck eco-ci

@@ -50,7 +50,7 @@ entry2 = entry == 2
 entry3 = entry == 3
 check_issue = select(entry, [reg('u_intake.check_pending[%d]' % index) for index in range(4)])
 seed_below = seed < select(entry, [word('u_intake.seed_count[%d]' % index, 3) for index in range(4)])
-issue_below = check_issue & seed_below
+optional issue_below = check_issue & seed_below
 let issue_seeds = select(entry, [word('u_intake.seeds[%d]' % index, 128) for index in range(4)])
 let vector = select(seed, [issue_seeds[32 * index:32 * index + 32] for index in range(4)])
 let equal0 = (seed > 0) & (vector == issue_seeds[0:32])

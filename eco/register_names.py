@@ -26,7 +26,7 @@ def main():
             sys.exit("names: alias line is not understood: %s" % line.strip())
         register, instance = fields[:2]
         name = register + ("_copy" if fields[2:] == ["copy"] else "") + "$_DFF_P_"
-        pattern = re.compile(r"(^ \w+ )" + re.escape(escaped(instance)) + r"( ?\()", re.M)
+        pattern = re.compile(r"(^ +\w+ )" + re.escape(escaped(instance)) + r"( ?\()", re.M)
         if len(pattern.findall(text)) != 1:
             sys.exit("names: instance %s is not in the netlist once" % instance)
         if escaped(name) in text:

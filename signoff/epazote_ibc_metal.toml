@@ -6,7 +6,8 @@ design = "eco/metal_design.json"
 layout = "6_final"
 
 [files]
-synth = "build/epazote_ibc_metal/synth/epazote_ibc.v"
+# synth is the ECO's new netlist: the base's synthesized netlist with the gate table applied (eco/patch_netlist.py)
+synth = "build/epazote_ibc_metal/eco_netlist/epazote_ibc.v"
 def = "build/epazote_ibc_metal/$layout.def"
 gds = "build/epazote_ibc_metal/$layout.gds"
 
