@@ -242,14 +242,14 @@ eco: $(BUILD)/6_final.odb
 else ifeq ($(ECO),3)
 # Release 1.4's metal-only ECO maps the patched RTL's new logic onto spare cells of the base's final database,
 # moves the ring registers' clock pins, and routes the changed nets alone, on M2 to M5 as far as the router keeps to
-# them and never above M7, with every other net's wiring and the mesh layers held.
+# them and never above M6, with every other net's wiring, M7 and the mesh layers held.
 # Its tap nets are timed on the open extractor's parasitics of the base, as the base's stages timed it.
 .PHONY: base-database
 base-database:
 	$(MAKE) --no-print-directory GRADE=spare ECO=0 BUILD=$(SPARE_BUILD) eco $(abspath $(SPARE_BUILD))/6_final.spef
 
 METAL_LAYERS := M2-M5
-METAL_CHANGE_TOP := M7
+METAL_CHANGE_TOP := M6
 METAL_ECO_FILES := eco/metal_eco.tcl eco/find_nets.py eco/cone_edit.py eco/keep_taps.txt eco/keep_check.txt \
 	eco/keep_gates.txt eco/metal_route.tcl eco/metal_compare.py
 $(BUILD)/eco.sum: $(BUILD)/synth.sum base-database FORCE

@@ -682,8 +682,10 @@ stage ``eco/metal_route.tcl``. In a session of its own every other net's wiring 
 the changed nets keep their sound wires and are asked to route their new pieces on M2 to M5. The router takes that
 range as a request: on the base of run R38 it kept every changed net to it but the configuration capture's net
 (``_027887_``), whose new branch it took over M6 and M7, and the same happened to the capture's inverse when that
-was tapped in its place, and to the spliced nets of the trial on run R34's base. The ECO therefore holds V7 and
-everything above it (M8, V8, M9, V9 and the pads), which keeps the supply mesh's masks and its vias, and lets the
-signal layers M1 to M7 and the vias V0 to V6 change. On run R38's base, V5 to M7 change on that one net alone (15
-shapes). Cells, their places, fill and the supply straps are unchanged. The sign-off configuration of the ECO holds
-the base's cells and places (``base_layers``) and the layers from V7 up against the base's final DEF.
+was tapped in its place, and to the spliced nets of the trial on run R34's base. On the base of record (run R42)
+the ECO of run R41 takes the capture's two nets over M6 alone (6 wires and 4 V5 vias); three tapped copies of the
+header takes keep the M6 and M7 wires that they have in the base, and V6 and M7 are unchanged. The ECO therefore
+holds V6 and everything above it (M7, V7, M8, V8, M9, V9 and the pads), which keeps the supply mesh's masks and
+its vias, and lets the signal layers M1 to M6 and the vias V0 to V5 change; the route stage fails if anything
+above M6 changes. Cells, their places, fill and the supply straps are unchanged. The sign-off configuration of the
+ECO holds the base's cells and places (``base_layers``) and the layers from V6 up against the base's final DEF.

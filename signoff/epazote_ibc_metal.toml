@@ -11,15 +11,15 @@ synth = "build/epazote_ibc_metal/eco_netlist/epazote_ibc.v"
 def = "build/epazote_ibc_metal/$layout.def"
 gds = "build/epazote_ibc_metal/$layout.gds"
 
-# The metal-only ECO keeps the base's cells in their places, fill included, and the supply mesh's layers from V7
-# up. Its changed nets are routed on M2 to M5 where the router keeps to them, and on M6 and M7 where it does not
-# (the plan held V5 to M7 as well, which the runs of record R38 missed on one net). Ports, pins and outline stay
+# The metal-only ECO keeps the base's cells in their places, fill included, and every layer from V6 up (M7 and the
+# supply mesh's top layers). Its changed nets are routed on M2 to M5 where the router keeps to them, and on M6 where it does not (the plan
+# held V5 and M6 as well, which the configuration capture's two nets miss on run R41). Ports, pins and outline stay
 # those of releases 1.1 to 1.3.
 [frozen]
 start = "build/epazote_ibc_spare/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a functional change through the masks of M1 to M7 and V0 to V6 alone, on the base's final layout"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a functional change through the masks of M1 to M6 and V0 to V5 alone, on the base's final layout"
 
 [[mode]]
 name = "func"
