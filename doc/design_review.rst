@@ -490,7 +490,8 @@ word's hold and ``check_seed`` 0, and found them to agree. The rows below are th
      - serious
      - Fixed: the committed flop stores the bit itself, loaded through NOR2 and AO21 from the staged bit's and its
        own outputs through the ring cluster's two spare inverters.
-     - equivalence of the ECO's final netlist with the patched RTL
+     - sign-off's comparison of the ECO's final netlist with the patched RTL (runs R41, R43), which proves the
+       new registers and ``a_present``, and the proof of that netlist against the ECO's new netlist (run R43)
    * - MR-2
      - A new spare input on a tap net loads its driver, which cannot be resized in a metal-only change: 5.7 fF of
        pin and 25 um of wire cost about 31 ps on an INVx1 driver at SS, more than a tap with 14 to 40 ps of slack
@@ -507,7 +508,8 @@ word's hold and ``check_seed`` 0, and found them to agree. The rows below are th
      - moderate
      - The tap targets draw patterns in which seeds are copied into each other, so the compare products are
        exercised, and the equivalence proof of the final netlist is the check that decides.
-     - equivalence of the ECO's final netlist with the patched RTL
+     - sign-off's comparison of the ECO's final netlist with the patched RTL (runs R41, R43), which proves the
+       new registers and ``a_present``, and the proof of that netlist against the ECO's new netlist (run R43)
    * - MR-4
      - No simulation sets the bit: the locked testbench writes ``STEP_LIMIT`` zero-extended, so a netlist or RTL
        without the masks passes the bench and every mutant of the new lines.

@@ -629,5 +629,5 @@ crossing copy in the ring domain, and a core copy and one bit for each of the fo
 domain. The crossing copy travels in the existing configuration handshake, so the resets and crossings behave as
 before. The ECO's registers are not on the scan chains.
 
-The layout keeps every cell of the base in place, and the changed wiring lies on M1 to M7 and V0 to V6; the supply
-mesh (V7, M8, V8 and M9) and the pins are unchanged.
+The layout keeps every cell of the base in place, and the changed wiring lies on M1 to M6 and V0 to V5; V6, M7, the
+supply mesh's top layers (V7, M8, V8 and M9) and the pins are unchanged.

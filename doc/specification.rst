@@ -633,8 +633,14 @@ simulated, and a net is taken when it equals a target written from the RTL (or i
 equal nets the stage takes one with at least 40 ps of setup slack that arrives first at the spare. The new gates
 take the free spare of their kind in the cluster nearest their tap points. After the edit the stage simulates the
 changed netlist again against the patched RTL's next-state functions of the new registers, of ``a_present`` and of
-``ring_out_data[16]``, and stops when one differs. The proof is the equivalence of the final netlist with the patched
-RTL.
+``ring_out_data[16]``, and stops when one differs. The ECO's new netlist is the base's synthesized netlist with the
+same gate table applied (``eco/patch_netlist.py``): its taps are found by function on that netlist, each gate takes
+the name of the spare that the connect stage took for it, and its next states are checked in the same way. The
+final netlist is proved equal to the new netlist, by sign-off's ``equiv`` (the new netlist is its synthesized
+netlist) and by the project's own proof. Sign-off's comparison of the final netlist with the patched RTL proves
+every register that the ECO adds or changes, and ``ring_out_data``; the points that rest on its random runs are
+datapath registers that the ECO leaves alone. A proof of the final or the new netlist against the patched RTL
+itself stayed undecided.
 
 ======================================  =====  =========================================================================
 gate                                    kind   function and reason

@@ -140,7 +140,7 @@ epazote_ibc_metal,max_delays_ns,10.645
 epazote_ibc_metal,period_ns,0.645
 epazote_ibc_metal,power_mw,176.81
 epazote_ibc_metal,setup_slack_ns,0.000727
-epazote_ibc_metal,synth_cells,73212
+epazote_ibc_metal,synth_cells,72562
 epazote_ibc_metal,timed_endpoints,48588
 epazote_ibc_metal,wire_length_um,741297
 epazote_ibc_power,bench_blocks_16x16,124
