@@ -97,6 +97,9 @@ R41  ECO, whole           cd909ad    +0.7    0       +4.1     -         0    11,
      sign-off, record
 R42  base, whole          28c3b57    +6.1    0       +4.1     -         0    11,763    72,525  ``release_1_4.rst``
      sign-off, record
+R43  ECO, new netlist,    99a9c39    +0.7    0       +4.1     -         0    11,763    72,562  ``release_1_4.rst``
+     whole sign-off,
+     record
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
@@ -108,8 +111,9 @@ Runs R27 to R32 are those of the 1.55 GHz grade at 645 ps (``signoff/epazote_ibc
 parasitics after routing and in a post-route stage, R29's figures are in its record, and R30 to R32 are sign-off
 figures.
 
-Runs R34 to R42 are release 1.4's: the base (``signoff/epazote_ibc_spare.toml``, rows ``epazote_ibc_spare`` from
+Runs R34 to R44 are release 1.4's: the base (``signoff/epazote_ibc_spare.toml``, rows ``epazote_ibc_spare`` from
 run R42) and the metal-only ECO (``signoff/epazote_ibc_metal.toml``, rows ``epazote_ibc_metal`` from run R41).
-Slack of R34 to R39 is the open extractor's after the post-route stages or the ECO, and of R40 to R42 sign-off's.
-The ECO's cells are those of its resynthesized patched RTL. The base's and the ECO's floorplan pictures are the
+Slack of R34 to R39 is the open extractor's after the post-route stages or the ECO, and of R40 to R44 sign-off's.
+The ECO's cells are those of its resynthesized patched RTL up to R41, and of its new netlist (the base's synthesis
+with the gate table applied) from R43. The base's and the ECO's floorplan pictures are the
 same (``layout_spare.png``).

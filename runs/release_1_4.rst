@@ -1,4 +1,4 @@
-R34 to R41: release 1.4, the base with spare cells and the metal-only ECO
+R34 to R44: release 1.4, the base with spare cells and the metal-only ECO
 ==========================================================================
 
 The base is release 1.3's RTL implemented again at 645 ps with spare cells (``make GRADE=spare``, in
@@ -153,6 +153,51 @@ SLVT 9.6% (bound 25%), skew 50.3 ps and 30.7 ps, leakage 1,278.1 uW at SS, scan 
 check, equivalence (30 s) and the assertion runs.
 
 A proof of the ECO's netlist with a 3,000 s budget at four threads and the base's hints stopped undecided after 14 minutes, with no relation between the registers found.
+
+R43: the ECO's new netlist, its proofs and held layers, recorded
+----------------------------------------------------------------
+
+Sign-off's ``equiv`` compares the final netlist with ``files.synth``, which after a functional change is the new
+netlist. Up to run R41 that was a new synthesis of the patched RTL, which maps the lane datapath otherwise than the
+base's synthesis that the ECO keeps, and 512 lane registers stayed undecided. The ECO's new netlist is now the
+base's synthesized netlist with the gate table applied (``eco/patch_netlist.py``, ``make ECO=3 eco-netlist``): the
+finder found the tap nets by function on that netlist (20 of 23 targets matched; ``issue_below``, which no gate
+takes, has no net there and became optional), each gate is named after the spare that the connect stage took for
+it, the port gate sits in front of ``ring_out_data[16]``, and the finder then checked the ten next-state functions
+of the new registers, ``a_present`` and ``ring_out_data[16]`` on 16,384 patterns, all equal. With one entry's
+select inverted in the table, that check failed (``entry_keep0_next`` differs on 8,135 patterns).
+
+- Sign-off's ``equiv`` against the new netlist passed, 6 of 6 items, in 44 s (``--only``).
+- The project's own proof (``make ECO=3 equivalence``) now compares the routed netlist with the new netlist, both
+  with the spare flops named after their registers, and passed in 55 s. With the new netlist of the inverted select
+  as the reference it failed (exit 2, no relation found), as it must. The new netlist against the patched RTL, with
+  the base's stage hints and a 1,500 s budget, was undecided (exit 2, no relation between the registers found),
+  as the routed netlist was in run R41.
+- The route's compare showed V6 and M7 unchanged on R41's ECO (only the configuration capture's two nets gained
+  M6 wires and V5 vias), so V6 and M7 joined the held layers and the route stage now fails on a change above M6.
+  The ECO ran again on these settings and wrote the same DEF (``9e4aa024``); sign-off's ``frozen`` passed 13 of
+  13 items.
+
+``signoff run signoff/epazote_ibc_metal.toml --record`` at commit 99a9c39 (28 min 13 s) then ended::
+
+    PASS  equiv        6 of 6 items passed, 223 s
+    PASS  frozen       13 of 13 items passed, 325 s
+    PASS  rtl          7 of 7 items passed, 1674 s
+    OPEN  goals        11 of 12 items passed, 0 s
+            fail nets_rerouted: 67 (at most 60) [open: ...]
+    SIGNOFF OPEN epazote_ibc_metal (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure is R41's: setup +0.7 ps and hold +4.1 ps, power 176.8 mW, cell area 11,763 um2, the duplicate
+schedule 534.3 and ``keep_duplicates`` 645.6 cycles per block; the synthesized cells are the new netlist's 72,562.
+Sign-off's RTL comparison proved 10,312 of 11,025 registers' next states and rested 713 points on its random runs,
+all of them datapath registers that the ECO leaves alone (the lanes' ``column_held`` and ``block_held``, the rate
+penalties, the step's costs and block positions); the base's run R42 rested 620 such points there.
+
+Of the 67 nets, 37 are the gates' outputs, 23 are nets that they tap or splice, and 7 the tie nets of the clusters
+taken. Each hold loop through a spare flop, which has QN alone, needs an inverting gate or an inverter, and a
+cluster holds one AOI22. A table with every entry's loop on an AOI22 and the committed bit on one would save the
+two entry inverters, the captured bit's inverter and one gate of the committed bit, about 4 nets, and needs six or
+seven clusters' AOI22s; it was not laid out, so the goal of 60 stays missed.
 
 CI on a clean clone
 -------------------
