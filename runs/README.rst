@@ -81,23 +81,23 @@ R32  grade, skew step,   321d96c    +4.9    0       +5.1     -         0    11,7
 R33  make signoff of     e9ae7d4    +4.9    0       +5.1     -         0    11,700    72,525  ``grade.rst``
      four releases,
      release
-R34  base, first flow     63dd478    +5.7    0       +5.8     -         0    11,845    72,525  ``release_1_4.rst``
+R34  base, first flow    63dd478    +5.7    0       +5.8     -         0    11,845    72,525  ``release_1_4.rst``
      to the last stage
-R35  base, gate copies,   f9121bf    -       -       -        -         -    -         72,525  ``release_1_4.rst``
+R35  base, gate copies,  f9121bf    -       -       -        -         -    -         72,525  ``release_1_4.rst``
      stopped at hold
-R36  ECO trials on R34    f090bc6    -       -       -        -         3    -         -       ``release_1_4.rst``
-R37  base, missed-end     f9121bf    -       -       -5.0     -         0    11,763    72,525  ``release_1_4.rst``
+R36  ECO trials on R34   f090bc6    -       -       -        -         3    -         -       ``release_1_4.rst``
+R37  base, missed-end    f9121bf    -       -       -5.0     -         0    11,763    72,525  ``release_1_4.rst``
      hold, size stop
-R38  base, final flow     3ac89eb    +6.1    0       +4.1     -         0    11,763    72,525  ``release_1_4.rst``
-R39  ECO on R38, layer    fb939e0    -80.1   -       +4.2     -         0    -         -       ``release_1_4.rst``
+R38  base, final flow    3ac89eb    +6.1    0       +4.1     -         0    11,763    72,525  ``release_1_4.rst``
+R39  ECO on R38, layer   fb939e0    -80.1   -       +4.2     -         0    -         -       ``release_1_4.rst``
      and timing trials
-R40  whole sign-off,      3ac89eb    +6.1    0       +4.1     -         0    11,763    72,525  ``release_1_4.rst``
+R40  whole sign-off,     3ac89eb    +6.1    0       +4.1     -         0    11,763    72,525  ``release_1_4.rst``
      base and ECO
-R41  ECO, whole           cd909ad    +0.7    0       +4.1     -         0    11,763    73,212  ``release_1_4.rst``
+R41  ECO, whole          cd909ad    +0.7    0       +4.1     -         0    11,763    73,212  ``release_1_4.rst``
      sign-off, record
-R42  base, whole          28c3b57    +6.1    0       +4.1     -         0    11,763    72,525  ``release_1_4.rst``
+R42  base, whole         28c3b57    +6.1    0       +4.1     -         0    11,763    72,525  ``release_1_4.rst``
      sign-off, record
-R43  ECO, new netlist,    99a9c39    +0.7    0       +4.1     -         0    11,763    72,562  ``release_1_4.rst``
+R43  ECO, new netlist,   99a9c39    +0.7    0       +4.1     -         0    11,763    72,562  ``release_1_4.rst``
      whole sign-off,
      record
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================

@@ -195,9 +195,20 @@ penalties, the step's costs and block positions); the base's run R42 rested 620 
 
 Of the 67 nets, 37 are the gates' outputs, 23 are nets that they tap or splice, and 7 the tie nets of the clusters
 taken. Each hold loop through a spare flop, which has QN alone, needs an inverting gate or an inverter, and a
-cluster holds one AOI22. A table with every entry's loop on an AOI22 and the committed bit on one would save the
-two entry inverters, the captured bit's inverter and one gate of the committed bit, about 4 nets, and needs six or
-seven clusters' AOI22s; it was not laid out, so the goal of 60 stays missed.
+cluster holds one AOI22. Two more tables were laid out in scratch folders on the same base, with
+``METAL_GATES=eco/trials/keep_gates_b.txt`` (and ``_c``) ``make ECO=3 BUILD=... THREADS=4 eco``:
+
+=====  =====================================================  ======  ========  ====  ===============================
+table  change from the table of record                        spares  clusters  nets  route stage
+=====  =====================================================  ======  ========  ====  ===============================
+b      entries 1 and 3, the crossing bit on AOI22s; the        32      8         63    fails: V6 and M7 changed, by
+       captured, committed and two entry inverters go                                  ``_043303_`` and ``net3516``
+c      table b, and the committed bit on one AOI22              30      9         63    fails: the same
+=====  =====================================================  ======  ========  ====  ===============================
+
+The AOI22s that the loops need spread the gates over more clusters, whose tie nets take back part of the saving,
+and pull the entry gates up to 50 um from their flops, so that a header-take copy and a check-entry D net were
+routed over M7. No table of the spare kinds under 60 nets was found, and the goal stays missed.
 
 CI on a clean clone
 -------------------
