@@ -607,15 +607,17 @@ SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hol
 endif
 
 # The grade's layout is built beside the releases' lists, and its own list runs after theirs. Release 1.4's base
-# list, which ends with the ECO's list, runs beside them from the start. The newest release's hand-off views are
-# written and checked last, since they are held to release 1.1's, which the releases' list builds. The sign-off runs
-# take a lock, so that one at a time uses the machine's memory.
+# list, which ends with the ECO's list, runs beside them. Release 1.1's final DEF is built first, since the base's
+# sign-off run holds its pins and outline to it (the release run of commit 7ec234f started the base's list at once,
+# and its sign-off run found no such file). The newest release's hand-off views are written and checked last, since
+# they are held to release 1.1's. The sign-off runs take a lock, so that one at a time uses the machine's memory.
 ifeq ($(ECO)$(GRADE),0)
 signoff:
 	@mkdir -p build
 	@rm -f build/signoff.lock
 	$(MAKE) --no-print-directory GRADE=spare source
 	$(MAKE) --no-print-directory ECO=3 source
+	$(MAKE) --no-print-directory ECO=1 eco
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=fast eco > build/signoff_grade_build.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory GRADE=spare signoff-steps > build/signoff_spare.log 2>&1 & spare=$$!; \
