@@ -15,10 +15,15 @@ release   commit     content                                                    
 1.2       8ab7018    power and area recovery on release 1.1's final database         ``epazote_ibc_power.toml``  ``make ECO=2``
 1.3       e9ae7d4    the 1.55 GHz grade (645 ps), a new implementation of release    ``epazote_ibc_fast.toml``   ``make GRADE=fast``
                      1.1's function in the same outline and with the same pins
-1.4 base  in work    release 1.3's RTL implemented again at 645 ps with spare cells  ``epazote_ibc_spare.toml``  ``make GRADE=spare``
-1.4 ECO   in work    metal-only ECO on the base, a ring bit that turns off release   ``epazote_ibc_metal.toml``  ``make ECO=3``
+1.4 base  7ec234f    release 1.3's RTL implemented again at 645 ps with spare cells  ``epazote_ibc_spare.toml``  ``make GRADE=spare``
+1.4 ECO   7ec234f    metal-only ECO on the base, a ring bit that turns off release   ``epazote_ibc_metal.toml``  ``make ECO=3``
                      1.1's duplicate-seed drop
 ========  =========  ==============================================================  ==========================  ===================
+
+Release 1.4's release run (run R44) failed one step of ``make signoff``, the base's sign-off run, which started
+before release 1.1's DEF was built; commit 7c1a068 orders the build, and its own release run was not made. The
+base passed the release bars afterwards, and the ECO failed them on its open nets-rerouted goal, so release 1.4's
+ECO is not signed off.
 
 The design is one flat level, so the sign-off timing of the level is its flat timing and no separate flat analysis
 is kept. In every release the SRAM timing and power views are typical-only abstract models, so paths through the

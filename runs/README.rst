@@ -100,6 +100,9 @@ R42  base, whole         28c3b57    +6.1    0       +4.1     -         0    11,7
 R43  ECO, new netlist,   99a9c39    +0.7    0       +4.1     -         0    11,763    72,562  ``release_1_4.rst``
      whole sign-off,
      record
+R44  make signoff of     7ec234f    +0.7    0       +4.1     -         0    11,763    72,562  ``release_1_4.rst``
+     six releases,
+     release bars
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5

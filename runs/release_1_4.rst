@@ -210,8 +210,46 @@ The AOI22s that the loops need spread the gates over more clusters, whose tie ne
 and pull the entry gates up to 50 um from their flops, so that a header-take copy and a check-entry D net were
 routed over M7. No table of the spare kinds under 60 nets was found, and the goal stays missed.
 
-CI on a clean clone
--------------------
+R44: the release run of commit 7ec234f
+--------------------------------------
+
+From a clean clone of commit 7ec234f, with the tools and nothing else of the machine's and the build folder inside
+the clone, ``make signoff`` first and then ``signoff run signoff/epazote_ibc_spare.toml --release`` and
+``signoff run signoff/epazote_ibc_metal.toml --release`` on the layouts that it built, in that order. ``make
+signoff`` ran 10,133 s (2 h 49 min) and ended with exit 2 on one failed step::
+
+    SIGNOFF PASS epazote_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL epazote_ibc_spare (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN epazote_ibc_metal (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+    signoff: 15 passed, 0 failed        (releases 1.0 to 1.2, the grade's list)
+    signoff: 14 passed, 1 failed        (release 1.4's base, signoff-run)
+    signoff: 15 passed, 0 failed        (release 1.4's ECO)
+    signoff: release 1.4 hand-off passed
+
+The base's sign-off run failed ``frozen`` alone, with ``frozen.start: there is no file
+build/epazote_ibc_eco/6_final.def``: the base's list runs beside the releases' list from the start, and it reached
+its sign-off run (the first to take the lock after release 1.0's) before that list had built release 1.1, whose
+final DEF holds the pins and outline that the base keeps. Commit 7c1a068 builds release 1.1's layout before the
+lists start. Every final DEF came out byte for byte as recorded: releases 1.0 to 1.2 (``e8fbacc0``,
+``9ea093e2``, ``f6bcfa52``), the grade (``439e6425``), the base (``3590eecc``, run R42) and the ECO (``9e4aa024``,
+runs R41 and R43). Every own step of the six lists passed, the ECO's equivalence proof against its new netlist
+included, and so did the ECO's hand-off views (``make ECO=3 handoff``).
+
+The release bars then ran on those layouts, with the figures held to the recorded rows of runs R42 and R43::
+
+    SIGNOFF PASS epazote_ibc_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults      (1,287 s)
+    FAIL  goals        11 of 12 items passed, 0 s
+    SIGNOFF FAIL epazote_ibc_metal (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults      (1,586 s)
+
+The base passes the release bars once release 1.1's DEF is there. The ECO fails them on its one open item, the
+nets-rerouted goal, which the release bars do not accept as pending. The whole release run took 13,006 s
+(3 h 37 min). A release run of commit 7c1a068, whose ``make signoff`` builds release 1.1 first, was not made.
+
+CI on a clean clone of commit 9d5009f
+-------------------------------------
 
 A clean clone of commit 9d5009f ran ``bash .ci/run`` with an empty HOME and passed in 1,759 s (29 min 19 s): the
 releases' lists (10 passed), the base's list ending with the ECO's layout list (7 and 3 passed), and the ECO's
