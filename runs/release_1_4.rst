@@ -257,3 +257,13 @@ function list (3 passed). It built the base's final DEF (3590eecc) and the ECO's
 runs R42 and R41, and releases 1.0 to 1.2 unchanged (e8fbacc0, 9ea093e2, f6bcfa52). The first clone, of commit
 28c3b57, stopped at the ECO's list, which inherited the base's GRADE from the command line; commit 9d5009f passes
 it empty.
+
+CI on a clean clone of commit 7c1a068
+-------------------------------------
+
+A clean clone of commit 7c1a068 ran ``bash .ci/run`` with an empty HOME and passed in 1,858 s (31 min): the
+releases' list (10 passed), the base's list ending with the ECO's layout list, whose equivalence proof against the
+new netlist passed (7 and 4 passed), and the ECO's function list (3 passed). It built the base's final DEF
+(``3590eecc``), the ECO's (``9e4aa024``) and releases 1.0 to 1.2 (``e8fbacc0``, ``9ea093e2``, ``f6bcfa52``) byte
+for byte as in run R44. The CI of the stop before this one failed after 117 s with no space left on the machine's
+disk, which old scratch builds had filled.
