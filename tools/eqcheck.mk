@@ -5,8 +5,10 @@ EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 EQCHECK_WRAPPERS := ibc_clock_gate ibc_reset_sync
 # RTL whose synthesis stages guide the proof: a metal-only ECO's netlist keeps its base's synthesis
 EQCHECK_HINT_RTL ?= $(RTL_FILES)
-# A netlist in place of the RTL as the reference (a metal-only ECO's new netlist), proved without stage hints
-EQCHECK_REFERENCE_NETLIST ?=
+# A netlist in place of the RTL as the reference (a metal-only ECO's new netlist), proved without stage hints, and
+# the alias table that names spare flops after their registers, as the Makefile sets them
+EQCHECK_REFERENCE_NETLIST ?= $(EQUIVALENCE_REFERENCE_NETLIST)
+EQCHECK_NAMES ?= $(EQUIVALENCE_NAMES)
 
 EQCHECK_LIBRARY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBRARIES = $(foreach vt,LVT SLVT,$(addprefix $(EQCHECK_LIBRARY_DIR)/asap7sc7p5t_, \
