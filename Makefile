@@ -293,8 +293,8 @@ signoff-run: $(ECO_NETLIST)
 
 # The own proof compares the final netlist with the new netlist, both with the spare flops named after their
 # registers (the connect stage's alias table). Against the patched RTL it was undecided in every form (run R41).
-EQCHECK_NAMES := $(BUILD_DIR)/7_connect.alias
-EQCHECK_REFERENCE_NETLIST := $(ECO_NETLIST)
+EQUIVALENCE_NAMES := $(BUILD_DIR)/7_connect.alias
+EQUIVALENCE_REFERENCE_NETLIST := $(ECO_NETLIST)
 equivalence: $(ECO_NETLIST)
 
 else ifeq ($(ECO),1)

@@ -26,7 +26,7 @@ hold-cells, leakage, xcheck, equivalence, bench-assert, picture, signoff-run and
     SCAN PASS
     hold cells: 1755 cells, at most 2841: pass
     leakage: pass 1009.57 uW at SS 100 C, bound 1182.0
-    eqcheck: pass in 36 s
+    equivalence step: pass in 36 s   (the step's line names its checker; tools/README.rst)
     worst setup slack at slow: 5.7 ps over every endpoint, 5.7 ps in the table, 5.7 ps by the timer
     worst hold slack at fast: 7.6 ps over every endpoint, 7.6 ps in the table, 7.6 ps by the timer
 
