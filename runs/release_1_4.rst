@@ -265,5 +265,6 @@ A clean clone of commit 7c1a068 ran ``bash .ci/run`` with an empty HOME and pass
 releases' list (10 passed), the base's list ending with the ECO's layout list, whose equivalence proof against the
 new netlist passed (7 and 4 passed), and the ECO's function list (3 passed). It built the base's final DEF
 (``3590eecc``), the ECO's (``9e4aa024``) and releases 1.0 to 1.2 (``e8fbacc0``, ``9ea093e2``, ``f6bcfa52``) byte
-for byte as in run R44. The CI of the stop before this one failed after 117 s with no space left on the machine's
-disk, which old scratch builds had filled.
+for byte as in run R44. A clean clone of commit ca3a4f8, which only renames the make variables of the ECO's
+equivalence step, passed in 1,860 s with the same lists and DEFs. An earlier CI failed after 117 s with no space
+left on the machine's disk, which old scratch builds had filled.
