@@ -259,10 +259,12 @@ Known limits of release 1.3:
 - The grade keeps 4.9 ps of setup and 5.1 ps of hold at sign-off, since its threshold and size stages gave the rest
   to power. The hold stage still pads beyond its margin. The census estimates 917 of the 1,346 hold cells as
   removable at 5 ps on the layout tool's own extraction. 702 hold cells stay behind input ports where one
-  hold-buffer cell in the port buffer is not enough.
+  hold-buffer cell in the port buffer is not enough. Run R37 found 1,109 of the 1,346 on paths that already met
+  the margin. Release 1.4's base repairs the missed ends alone and keeps 514 hold cells (runs R37 and R38).
 - The grade's skew stays within 60 ps only through its last stage, which takes three leaf buffers of the segment
   registers' clock gate down to BUFx8, because the tree builder gave the row-select registers' gate a level more
-  than its neighbours (56.5 ps at SS).
+  than its neighbours (56.5 ps at SS). Release 1.4's base gives each column of a row-select gate's registers a
+  copy of the gate, and its last stage then left the tree as built (50.3 ps at SS, runs R35 and R38).
 - The grade's bench figures follow release 1.1's cycle for cycle, but the ring's events fall on other core cycles
   at 645 ps. The sustained workload counts 1,722 stall cycles where release 1.1 counts 1,728, and 637.0 cycles per
   block where it counts 637.1. Release 1.1's RTL at 645 ps gives the same figures.

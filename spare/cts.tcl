@@ -9,9 +9,10 @@ set_wire_rc -clock -layer M5
 # row-select gates, one copy for each column of registers
 # The registers of each row-select gate lie in two columns on either side of the aligner, which the placer is free
 # to leave far apart, since a gate inside its registers' box costs no wire. With one gate for both columns the tree
-# builder put a level of buffers below it that the segment registers' gates do not have, and the two clocked 50 to
-# 60 ps apart at SS. The registers are split at the widest gap in x or y that leaves each side a quarter of them, so
-# that a stray register or two cannot take a copy of its own, and each gate then drives its own column's leaves.
+# builder put a level of buffers below it that the segment registers' gates do not have, and the worst timed pair,
+# from a row-select register into a segment register, reached 60.9 ps at SS. The registers are split at the widest
+# gap in x or y that leaves each side a quarter of them, so that a stray register or two cannot take a copy of its
+# own, and each gate then drives its own column's leaves.
 set column_gap 10.0
 foreach gate [get_cells {u_window.u_even_*_gate.u_icg u_window.u_odd_*_gate.u_icg}] {
     set inst [$block findInst [get_full_name $gate]]
