@@ -11,22 +11,28 @@ SDC := constraints/$(TOP).sdc
 # GRADE=fast builds the 1.55 GHz grade, a new implementation from release 1.1's sources with the grade's own change
 # applied on top, through every stage of the flow from synthesis, in its own build folder and at a 645 ps period.
 # GRADE=spare builds release 1.4's base, the same sources implemented again with spare cells, and ECO=3 the
-# metal-only ECO on that base's final database.
+# metal-only ECO on that base's final database. GRADE=tall builds release 1.5, release 1.4's function with the new
+# control bit in the RTL, at 709 ps in the second chip's tall outline, from synthesis with its own floorplan.
 ECO ?= 0
 GRADE ?=
 RELEASE_BUILD := build/$(TOP)
 DUPLICATES_BUILD := build/$(TOP)_eco
 SPARE_BUILD := build/$(TOP)_spare
 ifneq ($(GRADE),)
-ifeq ($(filter fast0 spare0,$(GRADE)$(ECO)),)
-$(error GRADE is fast, spare or empty, and a grade has no ECO mode)
+ifeq ($(filter fast0 spare0 tall0,$(GRADE)$(ECO)),)
+$(error GRADE is fast, spare, tall or empty, and a grade has no ECO mode)
 endif
 BUILD ?= build/$(TOP)_$(GRADE)
 SOURCE := $(BUILD)/src/
 CONFIG := $(TOP)_$(GRADE)
 DESIGN_JSON := $(GRADE:fast=grade)/design.json
+ifeq ($(GRADE),tall)
+PATCHES := eco/drop_duplicates.patch grade/fast.patch eco/keep_duplicates.patch
+SOURCE_GENERATORS := eco/gen_keep_cases.py
+else
 SDC := constraints/$(TOP)_fast.sdc
 PATCHES := eco/drop_duplicates.patch grade/fast.patch
+endif
 else ifeq ($(ECO),3)
 BUILD ?= build/$(TOP)_metal
 SOURCE := $(BUILD)/src/
@@ -52,8 +58,9 @@ SOURCE :=
 CONFIG := $(TOP)
 DESIGN_JSON := design.json
 endif
-# releases at 645 ps, timed on the open extractor's parasitics and held to release 1.1's abstract
+# releases timed on the open extractor's parasitics, and those at 645 ps, held to release 1.1's abstract
 LATE := $(GRADE)$(filter 3,$(ECO))
+ABSTRACT_HELD := $(filter-out tall,$(GRADE))$(filter 3,$(ECO))
 RTL_FILES ?= $(addprefix $(SOURCE),$(filter-out rtl/macros/% rtl/ibc_clock_gate.v rtl/ibc_reset_sync.v,$(shell cat rtl/files.f))) \
 	flow/ibc_clock_gate.v flow/ibc_reset_sync.v
 
@@ -76,11 +83,17 @@ ROUTE_FILES := flow/route.tcl
 else ifeq ($(GRADE),fast)
 CTS_FILES := grade/cts.tcl grade/scan_order.tcl grade/port_buffers.tcl
 ROUTE_FILES := grade/route.tcl
-else
+else ifeq ($(GRADE),spare)
 PLACE_FILES := spare/place.tcl spare/spares.tcl flow/scan_stitch.tcl
 CTS_FILES := spare/cts.tcl grade/scan_order.tcl grade/port_buffers.tcl
 ROUTE_FILES := grade/route.tcl
+else
+FLOORPLAN_FILES := tall/floorplan.tcl tall/pins.tcl tall/power.tcl flow/scan_swap.tcl
+PLACE_FILES := tall/place.tcl tall/spares.tcl flow/scan_stitch.tcl
+CTS_FILES := tall/cts.tcl grade/scan_order.tcl grade/port_buffers.tcl
+ROUTE_FILES := grade/route.tcl
 endif
+FLOORPLAN_CHECK := $(if $(filter tall,$(GRADE)),tall,flow)/check_floorplan.tcl
 ECO_FILES := flow/eco.tcl
 GDS_FILES := flow/gds.py
 
@@ -121,7 +134,7 @@ RECOVER_HOLD_MARGIN ?= 4
 # give back swaps that take hold below it. On release 1.3's routed database the hold stage then put in 392 hold cells
 # in place of 1,346, but the size stage then left six ends below the hold margin at FF, the worst at -4.6 ps, so the
 # base that sets it repairs those ends again, on the missed ends alone, in a last stage (spare/hold_last.tcl).
-ifeq ($(GRADE),spare)
+ifneq ($(filter spare tall,$(GRADE)),)
 HOLD_MISSED_ONLY ?= 1
 endif
 HOLD_MISSED_ONLY ?=
@@ -170,7 +183,7 @@ $(BUILD)/floorplan.sum: $(BUILD)/synth.sum FORCE
 	$(call content_sum,$< $(FLOW_COMMON) $(FLOORPLAN_FILES),$(LAYOUT_VERSION))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum $(NETLIST)
-	$(LAYOUT_RUN) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null
+	$(LAYOUT_RUN) -log $(BUILD)/floorplan.log $(firstword $(FLOORPLAN_FILES)) > /dev/null
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -215,7 +228,7 @@ else
 # The grade's post-route stages time the layout on the open extractor's parasitics: repair, hold cells taken out and
 # put back at the hold margin, threshold swaps and downsizing, each saving its database. The scan chains follow the
 # clock tree's order from the tree stage on.
-RECOVER_STAGES := repair hold vt size electrical $(if $(filter spare,$(GRADE)),hold_last)
+RECOVER_STAGES := repair hold vt size electrical $(if $(filter spare tall,$(GRADE)),hold_last)
 LAST_STAGE := $(lastword $(RECOVER_STAGES))
 $(BUILD)/recover_start.sum: $(BUILD)/route.sum FORCE
 	$(call content_sum,$< $(RECOVER_COMMON) grade/port_buffers.tcl,$(LAYOUT_VERSION) $(RECOVER_SETUP_MARGIN) \
@@ -364,9 +377,10 @@ ifeq ($(ECO),0)
 # read the final layout.
 PLACED_CHECK := $(if $(GRADE),6_final,3_place)
 check-floorplan: $(BUILD)/3_place.odb $(BUILD)/$(PLACED_CHECK).odb
-	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def $(LAYOUT_RUN) flow/check_floorplan.tcl \
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def CHECK_SPARE_DEF=$(BUILD_DIR)/3_place.def \
+		$(LAYOUT_RUN) $(FLOORPLAN_CHECK) \
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
-	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/$(PLACED_CHECK).def $(LAYOUT_RUN) flow/check_floorplan.tcl \
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/$(PLACED_CHECK).def $(LAYOUT_RUN) $(FLOORPLAN_CHECK) \
 		| grep -E "^[a-z-]+ +(pass|FAIL)|check:"
 CHECK_LOGS := route.log $(if $(GRADE),$(foreach stage,$(RECOVER_STAGES),recover_$(stage).log),eco.log)
 else
@@ -451,6 +465,9 @@ endif
 # 1,346 (run R32)
 ifeq ($(GRADE),fast)
 HOLD_CELLS_MAX ?= 1755
+else ifeq ($(GRADE),tall)
+# the derivative's goal, release 1.2's count (run R25)
+HOLD_CELLS_MAX ?= 1755
 else ifneq ($(filter spare,$(GRADE))$(filter 3,$(ECO)),)
 HOLD_CELLS_MAX ?= 1346
 endif
@@ -522,6 +539,8 @@ endef
 # base's list ends with the ECO's layout list, and the ECO's function list runs beside them.
 ifeq ($(GRADE),fast)
 CI_STEPS := function bench-assert gds check-floorplan check-route signoff-early equivalence xcheck
+else ifeq ($(GRADE),tall)
+CI_STEPS := lock gds check-floorplan check-route signoff-early equivalence
 else ifeq ($(GRADE),spare)
 CI_STEPS := lock gds check-floorplan check-route signoff-early equivalence metal-ci
 else ifeq ($(ECO),3)
@@ -586,7 +605,7 @@ signoff-run: $(BUILD)/6_final.gds
 
 # the whole sign-off of the final layout, with every check of the project's own
 # Release 1.0's list ends with the whole list of the ECO, on its own layout and configuration.
-ifeq ($(GRADE),fast)
+ifneq ($(filter fast tall,$(GRADE)),)
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hold-cells leakage xcheck equivalence \
 	bench-assert picture signoff-run paths
 else ifeq ($(GRADE),spare)
@@ -727,7 +746,7 @@ define check_views
 		|| { status=1; tail -3 $(BUILD)/check_views_layout.log; }; \
 	grep -E "^[a-z-]+ +(pass|FAIL)|check:" $(BUILD)/check_views_layout.log; \
 	python3 flow/check_scan_description.py $(HANDOFF_DIR)/$(TOP)_scan.def $(HANDOFF_DIR)/$(TOP).v || status=1; \
-	$(if $(LATE),python3 flow/compare_lef.py $(DUPLICATES_BUILD)/handoff/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1;) \
+	$(if $(ABSTRACT_HELD),python3 flow/compare_lef.py $(DUPLICATES_BUILD)/handoff/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1;) \
 	for corner in slow fast; do \
 		CHECK_SIDE=block CHECK_CORNER=$$corner $(HANDOFF_TIMING_ENV) $(LAYOUT_RUN) flow/check_views_timing.tcl \
 			> $(BUILD)/check_views_block_$$corner.log 2>&1 || status=1; \
@@ -754,7 +773,7 @@ check-views:
 	$(check_views)
 
 # The abstract of a release at 645 ps is held to release 1.1's, whose views are written first.
-ifneq ($(LATE),)
+ifneq ($(ABSTRACT_HELD),)
 .PHONY: duplicates-handoff-views
 duplicates-handoff-views:
 	$(MAKE) --no-print-directory GRADE= ECO=1 BUILD=$(DUPLICATES_BUILD) handoff-views

@@ -557,3 +557,99 @@ word's hold and ``check_seed`` 0, and found them to agree. The rows below are th
      - minor
      - Fixed in the ECO's patched interface reference: bit 16 and the outcome for each value of the block's bit.
      - run ``keep_duplicates``
+
+Review of release 1.5's plan
+----------------------------
+
+The derivative for the tall slot has two sets of findings. The plan's own design review (rows TR-1 to TR-3) was
+made on the architecture's section on the derivative. The specification's section on the tall derivative was then
+reviewed before the first layout run by a reviewer who had only the requirements and that section (rows TV-n).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TR-1
+     - A bank in MX or R180 has its clock, enable and address pins 83.6 um from the channel mouth where its
+       registers sit, in a channel with no cells. The macro clock then lags by 33 to 52 ps of wire, and each of the
+       row's 1,104 inputs needs 45 to 70 ps of hold padding at the mouth. Delaying the registers' clock to match
+       balances one corner only.
+     - moderate
+     - Every bank is placed in R0 or MY, so its control and clock pins lie within 6 um of its north mouth. The
+       south row's read data then leaves 47 to 84 um below the mouth.
+     - the orientation item of ``make GRADE=tall check-floorplan``; the hold cells at the banks
+       (``make GRADE=tall hold-cells``) and the macro clock arrivals against their registers' at FF, in the run
+       record
+   * - TR-2
+     - The rows and the band fill the core height, so no strip for the ring node exists under the south row. Every
+       south pin is about 86 um from the nearest row, and the clock pin drives that wire before any buffer.
+     - minor
+     - No strip. The ring node, both reset synchronizers and the clock root buffers sit in the band, and the south
+       pins' nets run up over the south row.
+     - the band-cells item of ``make GRADE=tall check-floorplan`` and the placement's density report; the clock
+       slew at the root buffers' inputs at SS and the ring port budgets at sign-off, in the run record
+   * - TR-3
+     - The requirements' outline is 1.6:1 wide and the slot is 1:1.6 tall, and the spare cells and release 1.4's
+       function change the starting netlist, so a check that holds the wide aspect or the old utilization fails or
+       misstates the derivative.
+     - minor
+     - The derivative's outline stands in its locked limits and in the specification, and its starting
+       utilization is counted with the spare cells.
+     - the outline and utilization items of ``make GRADE=tall check-floorplan``; the starting utilization in the
+       README
+   * - TV-1
+     - The mode decision outputs have 227 ps after the 65% output delay. Counted from the ideal clock at the south
+       pin, the clock alone takes about 215 to 230 ps to reach their registers over some 300 um, so the port paths
+       miss by 80 to 150 ps.
+     - serious
+     - No change to the floorplan. As in every release, the port budgets count from the mean clock arrival of the
+       registers, which the constraints give the port clock as its latency, and the port registers must stay
+       within 5% of the period of that mean. The specification's clocking of the derivative states this, and the
+       integration notes give the insertion delay for the chip's tree.
+     - sign-off's port budgets and port register skew on the derivative
+   * - TV-2
+     - The plan's 30 ps of hold delay at the macro inputs left out the 8 ps hold uncertainty and the macro clock
+       pin's own buffer (27 to 50 ps at FF), and took a clock-to-output of 25 ps where the mouth registers give 34 to
+       47 ps, so each input needs 45 to 80 ps. At SS the same buffer delays the read launch by 40 to 70 ps.
+     - moderate
+     - Figures corrected in the specification. The macro clock buffer and the bank's registers stay on one leaf as
+       in release 1.4's base (514 hold cells in all at 645 ps), and the window read margin of about 120 ps takes the
+       launch delay. The row select registers keep their clock gate, as in every release: writes use the ungated
+       macro clock and are never stalled.
+     - ``make GRADE=tall hold-cells`` against its bound of 1,755; the macro clock arrivals against their
+       registers' at FF and the window read class, in the run record
+   * - TV-3
+     - The requirements set a 1.6:1 wide outline, and the derivative's is 1:1.6 tall.
+     - moderate
+     - No change: the slot is the second chip's, stated with its area in the derivative's locked limits and in the
+       specification, as TR-3 has it.
+     - the outline item of ``make GRADE=tall check-floorplan``; the die area goal at sign-off
+   * - TV-4
+     - The IR estimate said that the banks take most of the current, while they are counted at 29.8 mW of about
+       160 mW. The logic region's current density decides the drop.
+     - moderate
+     - The estimate now rests on the logic region: the same logic over about 15% more area than in the wide die,
+       with the same strap pitches.
+     - sign-off's static drop on the derivative, early and final
+   * - TV-5
+     - The band's spare reach is 18.2 um, not 16 um.
+     - minor
+     - Figure corrected. It stays within 25 um.
+     - the spare-reach item of ``make GRADE=tall check-floorplan``
+   * - TV-6
+     - The power goal's terms add up to 162.55 mW, above the 162.5 mW set.
+     - minor
+     - The derivation gives its terms as 160.33 mW and 2.2 mW, rounded to 162.5 mW.
+     - the power goal at sign-off
+   * - TV-7
+     - The clock trunk was said to climb through the channel nearest the middle, and two channels are equally near.
+       The channels hold no cells, so no tree buffer can stand in one.
+     - minor
+     - The specification says that the tree's buffers stand in the band and the logic region and that the wires
+       between them cross the north row on M5 and M7.
+     - the clock tree's placement, in the run record

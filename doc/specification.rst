@@ -695,3 +695,217 @@ holds V6 and everything above it (M7, V7, M8, V8, M9, V9 and the pads), which ke
 its vias, and lets the signal layers M1 to M6 and the vias V0 to V5 change; the route stage fails if anything
 above M6 changes. Cells, their places, fill and the supply straps are unchanged. The sign-off configuration of the
 ECO holds the base's cells and places (``base_layers``) and the layers from V6 up against the base's final DEF.
+
+The tall derivative
+-------------------
+
+Release 1.5 places the unit in a second chip's slot, 186.30 um wide and 298.08 um high: the die of releases 1.0 to
+1.4 turned by a quarter, with the same area. The neighbors keep their sides, so the seed and source links stay on
+the north edge, the reconstruction link on the west, mode decision on the east, and the ring, clocks, resets and
+scan on the south. The derivative carries release 1.4's function, release 1.3's sources with the ``KEEP_DUPLICATES``
+bit written into the RTL by the ECO's patch, which make applies to a copy. It is synthesized at 709 ps and built
+through every stage of the flow with its own floorplan, pins, grid, tree, scan and spare cells. Its level is
+``epazote_ibc_tall``, with the same clocks, modes, ports and register names as the other releases, and
+``make GRADE=tall`` builds it.
+
+Outline
+~~~~~~~
+
+The die keeps the 2.16 um margin, so the core is the wide core turned.
+
+========  ================  ==========  ================================
+outline   size um           area um2    rows and sites
+========  ================  ==========  ================================
+die       186.30 x 298.08   55,532
+core      181.98 x 293.76   53,458      1,088 rows of 3,370 sites
+========  ================  ==========  ================================
+
+The starting utilization counts the standard cells of the synthesized netlist, every flop at the size of its scan
+twin, the spare cells and the macros, over the core. At 709 ps the netlist of release 1.4's function gives about
+11,090 um2 of cells, the 70 spare clusters 172 um2 and the macros 22,706 um2, which comes to about 63.5%. The
+floorplan check holds the tall outline and a starting utilization of 62 to 64% with the spares counted.
+
+Window
+~~~~~~
+
+A row of eight banks in four facing pairs is 133.76 um of macro, so in the 181.98 um core each of its four pin
+channels is (181.98 - 133.76) / 4 = 12.055 um wide. Rows start 2 um from a macro, so a channel leaves 8.06 um of
+row, below the 14 um that a tap needs, and the channels hold no cells. The window therefore lies across the whole
+core width in the south of the die, in two rows of eight banks:
+
+=================  =================  ===============================================================
+part               y, um from core    contents
+=================  =================  ===============================================================
+logic region       192.30 to 293.76   aligner, lanes, step control, result queue, source buffer, seed
+                                      intake, the north row's bank logic at its channel mouths
+north bank row     108.30 to 192.30   even-word banks 0 to 7
+band               84.00 to 108.30    the south row's bank logic at its channel mouths, the write
+                                      register, the ring node, both reset synchronizers, the clock
+                                      root buffers
+south bank row     0 to 84.00         odd-word banks 8 to 15, flush with the south core edge
+=================  =================  ===============================================================
+
+Each pair is a bank in MY, its channel and a bank in R0, so that both banks' pins face the channel, and
+back-to-back pairs abut. The macro pins lie on the bank's west edge in R0 and on its east edge in MY. In both
+orientations the clock, enable and write enable pins lie 83.0 to 83.6 um above the bank's south edge and the
+address pins 78.4 to 80.4 um above it, so every bank's control pins sit within 6 um of its channel's north mouth.
+The write data pins lie 39.2 to 75.8 um up and the read data pins 0.1 to 36.6 um up. No bank is placed in MX or
+R180, which would put the control pins at the south end of a channel that holds no cells, and no macro takes a
+quarter turn, since its M4 pins must be reached along M4. Each macro moves up by less than one M4 pitch so that
+its pins lie on the M4 tracks.
+
+A channel carries only its pair's pin wiring: the 128 write data nets that both banks share, 2 x 128 read data
+nets, the two banks' address, enable and clock nets, about 405 nets. Its vertical layers M3, M5 and M7 give about
+773 tracks. The logic of each bank (address select, enables, the row select register and the AND of the row select
+with the read word) sits at its channel's north mouth, in the band for the south row and in the first rows of the
+logic region for the north row. Each bank and these registers share a clock leaf.
+
+The row select of a row is a one-hot AND-OR chain through the row's four mouths onto three 128-bit buses. The south
+row's buses leave the band and run north over the north row on M5 and M7 to the aligner, which lies along the
+north face of the north row. The north row's buses start at its mouths beside the aligner. The window read stage,
+estimated at SS with the macros derated by 10% and the rest by 5%, then comes to:
+
+=====================================  =============  =============
+part of the stage                      south row      north row
+=====================================  =============  =============
+macro clock to read data               240 ps         240 ps
+read data up the channel, to 84 um     30 ps          30 ps
+AND with the row select                20 ps          20 ps
+OR chain over four mouths, 136 um      110 ps         110 ps
+buses to the aligner                   80 ps, 110 um  15 ps, 15 um
+total                                  480 ps         415 ps
+=====================================  =============  =============
+
+The stage has 709 - 21 - 60 - 24 = 604 ps, so the south row keeps about 120 ps. The first placement must confirm
+it (the window read class of the path table).
+
+The reconstruction link enters on M6 on the west edge at the band's height. Its port registers (``write_valid``,
+``write_word`` and ``write_data``) sit in the band beside the pins, and the write bus runs east along the band and
+turns into every channel, down into the south row's pairs and up into the north row's pairs from their south
+mouths. The farthest write data pin is the east channel's top one in the north row, about 160 um east and 76 um
+up, so the longest branch is about 240 um. From the register's clock to the macro's setup (55 ps derated) that is
+about 69 + 170 + 55 = 294 ps of the 628 ps, with the 128 nets of 16 loads each buffered along the band. The port's
+input budget of 45% leaves 390 ps from the pin to the port register, of which about 30 ps are used.
+
+Logic region
+~~~~~~~~~~~~
+
+The aligner lies along the north row's north face. The lanes lie north of it as strips side by side from west to
+east, so that the shared segments and the source row run along one spine at the aligner's north side and each
+lane's sum runs north to the compare tree. The source buffer and seed intake sit at the north edge under their
+pins, and cost, step control and the result queue at the east under the mode decision pins. The logic region is
+181.98 x 101.46 um. Less its south halo and the source buffer with its halo, about 17,900 um2 are left for about
+10,300 um2 of cells, a density of about 58%. The band has 181.98 x 20.3 um of rows between the halos and holds about
+800 um2 of cells, about 22%. The placement reports both densities.
+
+Pins
+~~~~
+
+Each link's pins lie on its edge beside the logic that takes them. Pins on the north and south edges use the
+vertical layers M5 and M7, pins on the west and east edges M4 and M6, and pins that lie beside a bank row use M6
+alone, since the macros block M1 to M4.
+
+=====  =========================================  ==================  ===========================================
+edge   ports                                      layers              position, um along the edge from the die's
+                                                                      south-west corner
+=====  =========================================  ==================  ===========================================
+north  ``seed_*`` (66)                            M5, M7              6 to the source link, west of it
+north  ``src_*`` (130)                            M5, M7              60 um centred on the source buffer
+west   ``rec_*`` (149)                            M6                  60 um centred on the band
+east   ``md_*`` (66)                              M4, M6              60 um centred on the logic region
+south  ``ring_*`` (66)                            M5, M7              6 to 62, under the ring node
+south  ``clk``, ``rst_n``, ``ring_clk``,          M5                  64 to 92, under the root buffers and the
+       ``ring_rst_n``, ``test_mode``                                  synchronizers
+south  ``scan_*`` (33)                            M5, M7              94 to 180
+=====  =========================================  ==================  ===========================================
+
+The south row and its empty channels cover the whole south core edge, so the nearest row to a south pin is in the
+band, about 86 um up. No strip for the ring node fits under the south row, since the two rows and the band fill the
+window's height. The ring node, both reset synchronizers and the clock root buffers therefore sit in the band, and
+the south pins' nets run up over the south row on M5 and M7. The placement stage moves these cells into the band
+above their pins after the timed placement, and the placement report lists them.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the south edge and drives 86 um of wire up to a root buffer (``BUFx16f``) in the band straight
+above its pin, so the pin's driver sees one wire and one buffer input. The tree is built from the root buffer's
+output with the 30 ps bound of release 1.4's base. The tree's buffers stand in the band and the logic region, and
+the wires between them cross the north row over the banks on M5 and M7, since the channels hold no cells. Each
+macro clock pin gets a buffer of its own beside it before the tree, as in release 1.4's base, so the banks hang on
+the register tree. ``ring_clk`` gets a root buffer in the band in the same
+way, and its tree stays within the ring node. The skew is read as in the clocking section and must stay within
+60 ps at SS and FF.
+
+The clock's insertion delay from the south pin is longer than in the wide die, since the pin is 86 um from the
+first row and the mode decision registers lie about 300 um of wire from it. As in every release, the port budgets
+count from the mean clock arrival of the registers, which the constraints give the port clock as its latency, and
+the port registers must stay within 5% of the period of that mean. The insertion delay is therefore not charged to
+the port paths, and the integration notes give it for the chip's own tree.
+
+At FF a macro input needs 55 ps of hold (50 ps derated) and 8 ps of hold uncertainty. A mouth register's
+clock-to-output is 34 to 47 ps at FF, and the macro clock pin's own buffer, which the tree takes as a register
+sink, delays the macro clock by another 27 to 50 ps. An input whose register shares the leaf thus needs about 45
+to 80 ps of delay, and the write data's branches of up to 240 um give much of it on their own. At SS the same
+buffer delays the read launch by 40 to 70 ps, which the window read stage's margin of about 120 ps takes. The hold
+cells at the banks and the arrival of each macro clock against its registers' at FF are reported after the tree.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the wide die's layers and pitches: rails on M1 and M2, straps on M5 and M6 at 5.4 um, M7 straps at
+21.6 um under the mesh, and a mesh of 1.6 um straps on M8 and M9 at 21.6 um, with the macro grid's M5 straps at
+1.08 um over the banks. The vertical straps (M5 and M9) are offset so that they lie symmetric about the tall
+core's centre line, which gives nine M9 strap pairs across the 181.98 um core and fourteen M8 pairs along its
+293.76 um. The logic draws most of the current: the banks and the source buffer are counted at 29.8 mW of about
+160 mW. In the wide die the same logic filled a region of about 87 x 182 um east of the window; in the tall die it
+fills about 101 x 182 um, so its current per unit area is about 15% lower, and the distance from any cell to the
+nearest M9 strap is the same. The static drop is therefore estimated at or below the wide layouts' 2.0 to 2.4% per
+rail (releases 1.0 to 1.4) against 3%. The early sign-off run on the placed layout and the final sign-off run
+measure it.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Scan keeps 16 chains: chains 0 to 14 take the core flops in strips of equal count from west to east and chain 15
+the ring flops, stitched after the first placement and again in the tree's order after it, as in release 1.4's
+base. The spare cells go in after the timed placement, with the cluster mix of release 1.4's base but scan flops
+(``SDFHx1``) in place of the plain spare flops. Each spare flop is spliced into the chain of its clock at the
+chained flop nearest to it, with ``SE`` on the scan enable and ``D`` tied low, so the scan shift passes through it.
+
+The rows lie only in the band and the logic region, so the clusters are set over these alone: ten columns of six
+in the logic region at a pitch of 18.2 x 16.9 um, and ten in the band. 70 clusters of 17 give 1,190 spare cells,
+about 1.5% of the placed cells. The half diagonal of the logic region's grid is 12.4 um and the cluster's half
+length about 4.6 um, so every row point has a whole cluster within about 17 um. In the band's 20.3 um of rows at a
+pitch of 18.2 um the farthest point lies sqrt(9.1^2 + 10.15^2) + 4.6 = 18.2 um from a whole cluster. The floorplan check holds the count to 1 to 2% and the reach to 25 um.
+
+A metal-only ECO that takes a spare flop keeps its clock, ``SI``, ``SE`` and chain position and connects a new
+``D`` net from spare gates. The flop's ``QN`` still drives the next flop's ``SI``, and the new logic takes ``QN`` as
+a further load, so the chain keeps its order and length and the flop is scan-tested under its new name. The ECO's
+scan description renames the flop and keeps its chain entry.
+
+Goals
+~~~~~
+
+The derivative's goals are set in its configuration before its first layout run and are not changed after. Each
+comes from release 1.2, the 1.41 GHz grade's last layout at the same period and function but for the control bit,
+and from release 1.4's base, which measured what the spares add, and none is looser than release 1.1's figure.
+
+=====================  =================  =============================================================  ==========
+goal                   value              derivation                                                     release 1.1
+=====================  =================  =============================================================  ==========
+power, TT workload     at most 162.5 mW   159.51 mW of release 1.2, the spares' 0.9 mW of release 1.4's  162.90 mW
+                                          base scaled to 709 ps (0.82 mW), and 2.2 mW for the window
+                                          buses of the tall floorplan, rounded to 162.5 mW
+cell area              at most 11,900 um2 11,515.5 um2 of release 1.2, 172 um2 of spare cells, and 1.8%   12,064.2
+                                          for the scan spare flops' chain buffers and a new layout's      um2
+                                          repair
+duplicate schedule     at most 534.3      the slot schedule's estimate, as in releases 1.1 to 1.4       534.3
+                       cycles per block
+hold cells             at most 1,755      release 1.2's count at 709 ps, which release 1.4's base        5,682
+                                          brought to 514 at 645 ps with the same stages
+SLVT share             at most 10%        release 1.2's 4.8% and release 1.4's base's 9.6%              19.0%
+=====================  =================  =============================================================  ==========
+
+Power, cell area and the duplicate schedule are goals of the sign-off configuration. The hold cells are held by
+``make GRADE=tall hold-cells`` and the SLVT share by ``make GRADE=tall check-route``.
