@@ -522,6 +522,11 @@ unit:
 function: $(if $(SOURCE),$(SOURCE).applied)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function_$(CONFIG)
 
+# the lock, design and testbench lists alone, where another level runs coverage and mutants on the same function
+.PHONY: bench-lists
+bench-lists: $(if $(SOURCE),$(SOURCE).applied)
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench -j 8 --out build/signoff/bench_$(CONFIG)
+
 # Every step of a list runs, each gets a line, and the summary line counts them.
 define run_steps
 	@passed=0; failed=0; \
@@ -540,7 +545,7 @@ endef
 ifeq ($(GRADE),fast)
 CI_STEPS := function bench-assert gds check-floorplan check-route signoff-early equivalence xcheck
 else ifeq ($(GRADE),tall)
-CI_STEPS := lock gds check-floorplan check-route signoff-early equivalence
+CI_STEPS := bench-lists gds check-floorplan check-route signoff-early equivalence
 else ifeq ($(GRADE),spare)
 CI_STEPS := lock gds check-floorplan check-route signoff-early equivalence metal-ci
 else ifeq ($(ECO),3)
@@ -553,25 +558,31 @@ CI_STEPS := function bench-assert gds check-floorplan check-route equivalence xc
 else
 CI_STEPS := lock gds check-floorplan check-route hold-cells leakage equivalence
 endif
-# The releases' lists, release 1.4's layout lists and its function list run side by side, each at its pinned
-# thread count, and each writes its own log, which is shown when all have ended. The patched sources are written
-# first, since two lists read them.
+# The releases' lists, release 1.4's layout lists, its function list and release 1.5's list run side by side, each
+# at its pinned thread count, and each writes its own log, which is shown when all have ended. The patched sources
+# are written first, since two lists read them. Release 1.5 has release 1.4's function, whose coverage and mutants
+# the ECO's function list runs, so its own list takes the lock, design and testbench lists alone.
 ifeq ($(ECO)$(GRADE),0)
 ci:
 	@mkdir -p build
 	$(MAKE) --no-print-directory GRADE=spare source
 	$(MAKE) --no-print-directory ECO=3 source
+	$(MAKE) --no-print-directory GRADE=tall source
 	@status=0; \
 	$(MAKE) --no-print-directory ci-steps > build/ci_releases.log 2>&1 & releases=$$!; \
 	$(MAKE) --no-print-directory GRADE=spare ci-steps > build/ci_spare.log 2>&1 & spare=$$!; \
 	$(MAKE) --no-print-directory ECO=3 metal-function > build/ci_metal_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory GRADE=tall ci-steps > build/ci_tall.log 2>&1 & tall=$$!; \
 	wait $$releases || status=1; \
 	wait $$spare || status=1; \
 	wait $$function || status=1; \
+	wait $$tall || status=1; \
 	echo "ci: releases 1.0 to 1.2"; cat build/ci_releases.log; \
 	echo "ci: release 1.4, base and ECO layout"; cat build/ci_spare.log; \
 	echo "ci: release 1.4, ECO function"; cat build/ci_metal_function.log; \
-	grep -h -E "^ci: [0-9]+ passed" build/ci_releases.log build/ci_spare.log build/ci_metal_function.log; \
+	echo "ci: release 1.5"; cat build/ci_tall.log; \
+	grep -h -E "^ci: [0-9]+ passed" build/ci_releases.log build/ci_spare.log build/ci_metal_function.log \
+		build/ci_tall.log; \
 	exit $$status
 else
 ci: ci-steps
@@ -629,17 +640,20 @@ endif
 # list, which ends with the ECO's list, runs beside them. Release 1.1's final DEF is built first, since the base's
 # sign-off run holds its pins and outline to it (the release run of commit 7ec234f started the base's list at once,
 # and its sign-off run found no such file). The newest release's hand-off views are written and checked last, since
-# they are held to release 1.1's. The sign-off runs take a lock, so that one at a time uses the machine's memory.
+# they are held to release 1.1's. Release 1.5's list runs beside the others, and its hand-off views come after
+# release 1.4's. The sign-off runs take a lock, so that one at a time uses the machine's memory.
 ifeq ($(ECO)$(GRADE),0)
 signoff:
 	@mkdir -p build
 	@rm -f build/signoff.lock
 	$(MAKE) --no-print-directory GRADE=spare source
 	$(MAKE) --no-print-directory ECO=3 source
+	$(MAKE) --no-print-directory GRADE=tall source
 	$(MAKE) --no-print-directory ECO=1 eco
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=fast eco > build/signoff_grade_build.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory GRADE=spare signoff-steps > build/signoff_spare.log 2>&1 & spare=$$!; \
+	$(MAKE) --no-print-directory GRADE=tall signoff-steps > build/signoff_tall.log 2>&1 & tall=$$!; \
 	$(MAKE) --no-print-directory signoff-steps || status=1; \
 	wait $$grade || { status=1; tail -20 build/signoff_grade_build.log; }; \
 	$(MAKE) --no-print-directory GRADE=fast signoff-steps || status=1; \
@@ -647,7 +661,11 @@ signoff:
 	echo "signoff: release 1.4"; cat build/signoff_spare.log; \
 	if $(MAKE) --no-print-directory ECO=3 handoff; then echo "signoff: release 1.4 hand-off passed"; \
 	else status=1; echo "signoff: release 1.4 hand-off FAILED"; fi; \
-	grep -h -E "^signoff: [0-9]+ passed" build/signoff_spare.log; \
+	wait $$tall || status=1; \
+	echo "signoff: release 1.5"; cat build/signoff_tall.log; \
+	if $(MAKE) --no-print-directory GRADE=tall handoff; then echo "signoff: release 1.5 hand-off passed"; \
+	else status=1; echo "signoff: release 1.5 hand-off FAILED"; fi; \
+	grep -h -E "^signoff: [0-9]+ passed" build/signoff_spare.log build/signoff_tall.log; \
 	exit $$status
 else
 signoff: signoff-steps

@@ -327,11 +327,11 @@ if {$stage eq "floorplan"} {
     exit [expr {$failures > 0}]
 }
 
-# The ring node, both reset synchronizers and the clock root buffers sit in the band.
+# The ring node, its reset synchronizer and the clock root buffers sit in the band.
 set band_total 0
 set outside {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(u_ring\.|u_core_reset\.|u_ring_reset\.|clkbuf_root_)} [$inst getName]]} continue
+    if {![regexp {^(u_ring\.|u_ring_reset\.)} [$inst getName]]} continue
     if {[[$inst getMaster] getType] ne "CORE"} continue
     incr band_total
     set box [$inst getBBox]
@@ -339,14 +339,21 @@ foreach inst [$block getInsts] {
         lappend outside [$inst getName]
     }
 }
+# the root buffer of each clock is the cell that its pin drives
 set roots 0
 foreach port {clk ring_clk} {
-    if {[$block findInst clkbuf_root_$port] ne "NULL"} {
+    set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {$iterm getInst}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
+    incr band_total
+    set box [[lindex $loads 0] getBBox]
+    if {[microns [$box yMin]] < $band_low || [microns [$box yMax]] > $band_high} {
+        lappend outside [[lindex $loads 0] getName]
+    } else {
         incr roots
     }
 }
 verdict band-cells [expr {$band_total > 0 && $roots == 2 && ![llength $outside]}] \
-    "[expr {$band_total - [llength $outside]}] of $band_total ring node, synchronizer and root buffer cells in the band,\
+    "[expr {$band_total - [llength $outside]}] of $band_total ring node, ring reset synchronizer and root buffer cells in the band,\
     $roots root buffers [lrange $outside 0 4]"
 
 # spare cells: count, ties, clocks and reach

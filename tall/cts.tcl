@@ -63,36 +63,6 @@ foreach gate [get_cells {u_window.u_even_*_gate.u_icg u_window.u_odd_*_gate.u_ic
         [llength $first] [llength $second]]
 }
 
-# The south bank row covers the south core edge, so each clock pin drives 86 um of wire up to a root buffer of its
-# own in the band straight above it, and the tree is built from that buffer's output.
-set south_top 0.0
-set north_bottom 1e9
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set box [$inst getBBox]
-    if {[$box yMin] < [[$block getCoreArea] yMin] + 10 * $dbu} {
-        set south_top [expr {max($south_top, [$box yMax])}]
-    } else {
-        set north_bottom [expr {min($north_bottom, [$box yMin])}]
-    }
-}
-foreach port {clk ring_clk} {
-    set bterm [$block findBTerm $port]
-    set port_net [$bterm getNet]
-    set loads [$port_net getITerms]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clkbuf_root_$port]
-    set root_net [odb::dbNet_create $block clknet_root_$port]
-    $root_net setSigType CLOCK
-    foreach iterm $loads {
-        $iterm connect $root_net
-    }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $root_net
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {($south_top + $north_bottom) / 2}]
-    $buffer setPlacementStatus PLACED
-}
-
 # Each macro's clock pins get a buffer of their own beside them before the tree is built. The tree builder then
 # takes the buffer's input as a sink of the register tree and allows for its delay, where it would otherwise
 # give the macros a tree of their own, clocked apart from their registers. The buffer is the strongest of the
@@ -125,7 +95,8 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
-# clock tree
+# Clock tree. The tree builder puts each clock's root buffer beside its pin, in the band, since the south bank row
+# covers the south core edge, and the pin drives the 86 um of wire up to it.
 # Registers at the ports must stay within 5% of the period of their mean arrival, tighter than the 60 ps of the
 # core skew. The tree is therefore built balanced, with no skew spent on the data paths.
 set buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

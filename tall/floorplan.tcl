@@ -127,8 +127,10 @@ if {$sources != 1} {
 
 # rows and taps
 # Rows start 2 um from a macro. A row piece under 14 um would get no tap, so none is kept.
+# The core straps stop at the macros' grid, 2 um beyond each bank, so the first row above the north bank row would
+# start 2.09 um above it with a rail that no strap reaches. The rows keep 2.3 um from a macro in y.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+    -halo_width_x $halo -halo_width_y 2.3 -row_min_width 14
 
 # pins
 source [file dirname [info script]]/pins.tcl

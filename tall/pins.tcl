@@ -34,9 +34,9 @@ set source_center [expr {$source_x + $source_width / 2}]
 place_edge_pins {src_valid src_ready src_data[*]} north [expr {$source_center - 30}] [expr {$source_center + 30}] {M5 M7}
 place_edge_pins {seed_valid seed_ready seed_data[*]} north [expr {$core_lx + 4}] [expr {$source_center - 34}] {M5 M7}
 
-# west, reconstruction link on M6, which passes over the banks, centred on the band between the bank rows
-set band_middle [expr {($band_ly + $band_uy) / 2}]
-place_edge_pins {rec_valid rec_addr[*] rec_ptr[*] rec_data[*]} west [expr {$band_middle - 30}] [expr {$band_middle + 30}] {M6}
+# West, reconstruction link within the band's height on M4 and M6, so that its nets need no M6 track over the banks,
+# which the first placement found crowded.
+place_edge_pins {rec_valid rec_addr[*] rec_ptr[*] rec_data[*]} west [expr {$band_ly + 2.5}] [expr {$band_uy - 2.5}] {M4 M6}
 
 # east, mode decision link in the middle of the logic region
 set logic_middle [expr {($logic_ly + $core_uy) / 2}]

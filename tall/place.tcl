@@ -29,27 +29,29 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
 # The south bank row covers the south core edge, so the nearest rows to the ring, clock and reset pins are in the
-# band between the bank rows. The ring node and both reset synchronizers are moved into the band straight above
-# where the placer put them, and legalized there with the rest.
-set south_top 0.0
-set north_bottom 1e9
-set north_top 0.0
+# band between the bank rows. The ring node and its reset synchronizer are moved into the band straight above or
+# below where the placer put them, and legalized there with the rest. The core reset synchronizer stays where the
+# placer put it, among its loads: its output gates md_valid within the port's 227 ps, which it missed by 154 ps
+# from the band in the first placement.
+set band_bottom 0
+set band_top 1000000000
+set window_top 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
     set box [$inst getBBox]
     if {[$box yMin] < [[$block getCoreArea] yMin] + 10 * $dbu} {
-        set south_top [expr {max($south_top, [$box yMax])}]
+        set band_bottom [expr {max($band_bottom, [$box yMax])}]
     } else {
-        set north_bottom [expr {min($north_bottom, [$box yMin])}]
-        set north_top [expr {max($north_top, [$box yMax])}]
+        set band_top [expr {min($band_top, [$box yMin])}]
+        set window_top [expr {max($window_top, [$box yMax])}]
     }
 }
-set band_low [expr {$south_top + round(2.5 * $dbu)}]
-set band_high [expr {$north_bottom - round(2.5 * $dbu)}]
+set band_low [expr {$band_bottom + round(2.5 * $dbu)}]
+set band_high [expr {$band_top - round(2.5 * $dbu)}]
 set moved 0
 set band_cells 0
 foreach inst [$block getInsts] {
-    if {![regexp {^(u_ring\.|u_core_reset\.|u_ring_reset\.)} [$inst getName]]} continue
+    if {![regexp {^(u_ring\.|u_ring_reset\.)} [$inst getName]]} continue
     if {[$inst isFixed]} continue
     incr band_cells
     lassign [$inst getLocation] x y
@@ -60,7 +62,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-puts "place: $moved of $band_cells ring node and reset synchronizer cells moved into the band"
+puts "place: $moved of $band_cells ring node and ring reset synchronizer cells moved into the band"
 
 # spare cells, after the tie cells of the logic have been split
 source [file dirname [info script]]/spares.tcl
@@ -119,7 +121,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # cell density of the band and of the logic region, over their rows, and where the band's own cells stand
 set density_report [open $reports/place_density.rpt w]
-foreach {region low high} [list band $south_top $north_bottom logic $north_top [[$block getCoreArea] yMax]] {
+foreach {region low high} [list band $band_bottom $band_top logic $window_top [[$block getCoreArea] yMax]] {
     set row_area 0.0
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -141,13 +143,13 @@ foreach {region low high} [list band $south_top $north_bottom logic $north_top [
 }
 set outside {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(u_ring\.|u_core_reset\.|u_ring_reset\.|clkbuf_root)} [$inst getName]]} continue
+    if {![regexp {^(u_ring\.|u_ring_reset\.)} [$inst getName]]} continue
     lassign [$inst getLocation] x y
-    if {$y < $south_top || $y >= $north_bottom} {
+    if {$y < $band_bottom || $y >= $band_top} {
         lappend outside [$inst getName]
     }
 }
-puts $density_report "place band: [llength $outside] ring node and synchronizer cells outside the band [lrange $outside 0 4]"
+puts $density_report "place band: [llength $outside] ring node and ring reset synchronizer cells outside the band [lrange $outside 0 4]"
 close $density_report
 
 write_db $build/3_place.odb
