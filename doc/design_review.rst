@@ -589,8 +589,9 @@ reviewed before the first layout run by a reviewer who had only the requirements
      - The rows and the band fill the core height, so no strip for the ring node exists under the south row. Every
        south pin is about 86 um from the nearest row, and the clock pin drives that wire before any buffer.
      - minor
-     - No strip. The ring node, both reset synchronizers and the clock root buffers sit in the band, and the south
-       pins' nets run up over the south row.
+     - No strip. The ring node, its reset synchronizer and the clock root buffers sit in the band, and the south
+       pins' nets run up over the south row. The core reset synchronizer stays among its loads, since from the band
+       its output missed the ``md_valid`` port budget by 154 ps (run R45).
      - the band-cells item of ``make GRADE=tall check-floorplan`` and the placement's density report; the clock
        slew at the root buffers' inputs at SS and the ring port budgets at sign-off, in the run record
    * - TR-3

@@ -740,7 +740,7 @@ logic region       192.30 to 293.76   aligner, lanes, step control, result queue
                                       intake, the north row's bank logic at its channel mouths
 north bank row     108.30 to 192.30   even-word banks 0 to 7
 band               84.00 to 108.30    the south row's bank logic at its channel mouths, the write
-                                      register, the ring node, both reset synchronizers, the clock
+                                      register, the ring node and its reset synchronizer, the clock
                                       root buffers
 south bank row     0 to 84.00         odd-word banks 8 to 15, flush with the south core edge
 =================  =================  ===============================================================
@@ -821,9 +821,12 @@ south  ``scan_*`` (33)                            M5, M7              94 to 180
 
 The south row and its empty channels cover the whole south core edge, so the nearest row to a south pin is in the
 band, about 86 um up. No strip for the ring node fits under the south row, since the two rows and the band fill the
-window's height. The ring node, both reset synchronizers and the clock root buffers therefore sit in the band, and
-the south pins' nets run up over the south row on M5 and M7. The placement stage moves these cells into the band
-above their pins after the timed placement, and the placement report lists them.
+window's height. The ring node, its reset synchronizer and the clock root buffers therefore sit in the band, and
+the south pins' nets run up over the south row on M5 and M7. The placement stage moves the ring node's cells into
+the band straight above or below where the timed placement put them, and the placement report lists them. The
+core reset synchronizer stays among its loads: its output gates ``md_valid``, ``seed_ready`` and ``src_ready``
+within their port budgets, and from the band its path to ``md_valid`` missed the 227 ps by 154 ps in the first
+placement (run R45). Its pin's net is timed by its own bound of one period and runs up through the band.
 
 Clocking
 ~~~~~~~~

@@ -21,21 +21,40 @@ proc microns {value} {
 }
 
 set die [$block getDieArea]
-set core [$block getCoreArea]
-set core_lx [microns [$core xMin]]
-set core_ly [microns [$core yMin]]
-set core_ux [microns [$core xMax]]
-set core_uy [microns [$core yMax]]
+set core_lx 2.16
+set core_ly 2.16
+set core_ux 184.14
+set core_uy 295.92
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 
-# outline of the second chip's slot
+# Outline of the second chip's slot. No row lies under the south bank row, so the layout's own core box, which is
+# that of its rows, starts at the band: the rows must lie on the core's grid, within it, and reach its west, east
+# and north edges.
 set aspect [expr {double([$die dy]) / [$die dx]}]
-set frozen [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round(186.30 * $dbu)
-    && [$die yMax] == round(298.08 * $dbu) && [$core xMin] == round(2.16 * $dbu) && [$core yMin] == round(2.16 * $dbu)
-    && [$core dx] == round(181.98 * $dbu) && [$core dy] == round(293.76 * $dbu)}]
-verdict outline [expr {$frozen && abs($aspect - 1.6) < 0.016}] \
-    "die [microns [$die dx]] x [microns [$die dy]] um, 1:[format %.3f $aspect], core [microns [$core dx]] x\
-    [microns [$core dy]] um at ([microns [$core xMin]], [microns [$core yMin]]), slot 186.3 x 298.08 and 181.98 x 293.76"
+set die_ok [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round(186.30 * $dbu)
+    && [$die yMax] == round(298.08 * $dbu)}]
+set rows_lx 1e9
+set rows_ux -1e9
+set rows_ly 1e9
+set rows_uy -1e9
+set off_grid 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows_lx [expr {min($rows_lx, [$box xMin])}]
+    set rows_ux [expr {max($rows_ux, [$box xMax])}]
+    set rows_ly [expr {min($rows_ly, [$box yMin])}]
+    set rows_uy [expr {max($rows_uy, [$box yMax])}]
+    set steps [expr {([$box yMin] - round($core_ly * $dbu)) / round(0.27 * $dbu)}]
+    if {[$box yMin] != round($core_ly * $dbu) + $steps * round(0.27 * $dbu) || [$box dy] != round(0.27 * $dbu)} {
+        incr off_grid
+    }
+}
+set rows_ok [expr {$rows_lx == round($core_lx * $dbu) && $rows_ux == round($core_ux * $dbu)
+    && $rows_uy == round($core_uy * $dbu) && $rows_ly >= round($core_ly * $dbu) && $off_grid == 0}]
+verdict outline [expr {$die_ok && $rows_ok && abs($aspect - 1.6) < 0.016}] \
+    "die [microns [$die dx]] x [microns [$die dy]] um, 1:[format %.3f $aspect], rows from ([microns $rows_lx],\
+    [microns $rows_ly]) to ([microns $rows_ux], [microns $rows_uy]) um, $off_grid rows off the grid; slot 186.3 x\
+    298.08, core 181.98 x 293.76 at (2.16, 2.16)"
 
 # Utilization at placement start, with the spare cells that the placement stage adds (CHECK_SPARE_DEF, the
 # placed layout).
@@ -49,18 +68,20 @@ if {$stage eq "floorplan"} {
     set spare_area 0.0
     set spare_file [open $::env(CHECK_SPARE_DEF)]
     set components 0
+    set section ""
     while {[gets $spare_file line] >= 0} {
-        if {[regexp {^ *- (spare_c[0-9]+_\S+) (\S+)} $line -> name master_name]} {
+        if {[regexp {^(COMPONENTS|END COMPONENTS)} $line -> section]} {
+            incr components
+            continue
+        }
+        if {$section eq "COMPONENTS" && [regexp {^ *- (spare_c[0-9]+_\S+) (\S+)} $line -> name master_name]} {
             set master [[ord::get_db] findMaster $master_name]
             set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-        }
-        if {[string match "COMPONENTS *" $line]} {
-            set components 1
         }
     }
     close $spare_file
     set utilization [expr {100.0 * ($area + $spare_area) / $core_area}]
-    verdict utilization [expr {$components && $spare_area > 0 && $utilization >= 62.0 && $utilization <= 64.0}] \
+    verdict utilization [expr {$components == 2 && $spare_area > 0 && $utilization >= 62.0 && $utilization <= 64.0}] \
         "[format %.2f $utilization]% of the core with [format %.1f $spare_area] um2 of spare cells, 62 to 64%"
 }
 
