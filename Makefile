@@ -447,6 +447,15 @@ skew: $(BUILD)/6_final.odb $(if $(CHECK_CORNER_ENV),$(CHECK_SPEF))
 	done; \
 	exit $$status
 
+.PHONY: macro-clocks
+# each macro's clock against the registers that drive its inputs, at SS and FF, for the derivative's banks
+macro-clocks: $(BUILD)/6_final.odb $(if $(CHECK_CORNER_ENV),$(CHECK_SPEF))
+	@for corner in slow fast; do \
+		$(CHECK_CORNER_ENV) CHECK_CORNER=$$corner $(LAYOUT_RUN) tall/macro_clocks.tcl > $(BUILD)/macro_clocks_$$corner.log 2>&1 \
+			|| { grep -E "rror" $(BUILD)/macro_clocks_$$corner.log; exit 1; }; \
+		grep -E "^macro clocks" $(BUILD)/macro_clocks_$$corner.log; \
+	done
+
 .PHONY: stall-paths
 # paths from the registered stall causes at the slow corner
 stall-paths: $(BUILD)/6_final.odb $(if $(CHECK_CORNER_ENV),$(CHECK_SPEF))
@@ -545,7 +554,7 @@ endef
 ifeq ($(GRADE),fast)
 CI_STEPS := function bench-assert gds check-floorplan check-route signoff-early equivalence xcheck
 else ifeq ($(GRADE),tall)
-CI_STEPS := bench-lists gds check-floorplan check-route signoff-early equivalence
+CI_STEPS := bench-lists gds check-floorplan check-route signoff-early equivalence xcheck-netlist
 else ifeq ($(GRADE),spare)
 CI_STEPS := lock gds check-floorplan check-route signoff-early equivalence metal-ci
 else ifeq ($(ECO),3)
@@ -616,9 +625,12 @@ signoff-run: $(BUILD)/6_final.gds
 
 # the whole sign-off of the final layout, with every check of the project's own
 # Release 1.0's list ends with the whole list of the ECO, on its own layout and configuration.
-ifneq ($(filter fast tall,$(GRADE)),)
+ifeq ($(GRADE),fast)
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hold-cells leakage xcheck equivalence \
 	bench-assert picture signoff-run paths
+else ifeq ($(GRADE),tall)
+SIGNOFF_STEPS := gds check-floorplan check-route skew macro-clocks stall-paths scan-shift hold-cells leakage xcheck \
+	equivalence xcheck-netlist bench-assert picture signoff-run paths
 else ifeq ($(GRADE),spare)
 SIGNOFF_STEPS := gds check-floorplan check-route skew stall-paths scan-shift hold-cells leakage xcheck equivalence \
 	bench-assert picture signoff-run paths metal-signoff

@@ -98,9 +98,11 @@ detailed_placement
 # Clock tree. The tree builder puts each clock's root buffer beside its pin, in the band, since the south bank row
 # covers the south core edge, and the pin drives the 86 um of wire up to it.
 # Registers at the ports must stay within 5% of the period of their mean arrival, tighter than the 60 ps of the
-# core skew. The tree is therefore built balanced, with no skew spent on the data paths.
+# core skew. The tree is therefore built balanced, with no skew spent on the data paths. The tall die's tree shares
+# only its root between the band and the logic region, so a bound of 30 ps left the pair from step control into
+# bank 13's clock charged 61.0 ps at SS after routing. A bound of 20 ps brought the worst pair to 56.5 ps.
 set buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -no_inverters -no_timing
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 20 -no_inverters -no_timing
 
 # timing after the tree, with port budgets against the registers' mean arrival
 set ::clock_tree_built 1
