@@ -228,7 +228,8 @@ else
 # The grade's post-route stages time the layout on the open extractor's parasitics: repair, hold cells taken out and
 # put back at the hold margin, threshold swaps and downsizing, each saving its database. The scan chains follow the
 # clock tree's order from the tree stage on.
-RECOVER_STAGES := repair hold vt size electrical $(if $(filter spare tall,$(GRADE)),hold_last)
+RECOVER_STAGES := repair hold vt size electrical $(if $(filter spare tall,$(GRADE)),hold_last) \
+	$(if $(filter tall,$(GRADE)),flow)
 LAST_STAGE := $(lastword $(RECOVER_STAGES))
 $(BUILD)/recover_start.sum: $(BUILD)/route.sum FORCE
 	$(call content_sum,$< $(RECOVER_COMMON) grade/port_buffers.tcl,$(LAYOUT_VERSION) $(RECOVER_SETUP_MARGIN) \
@@ -240,6 +241,7 @@ $(eval $(call recover_stage,vt,hold,$(BUILD)/7_hold.odb))
 $(eval $(call recover_stage,size,vt,$(BUILD)/7_vt.odb))
 $(eval $(call recover_stage,electrical,size,$(BUILD)/7_size.odb,grade/electrical.tcl))
 $(eval $(call recover_stage,hold_last,electrical,$(BUILD)/7_electrical.odb,spare/hold_last.tcl))
+$(eval $(call recover_stage,flow,hold_last,$(BUILD)/7_hold_last.odb,tall/flow_setup.tcl))
 
 $(BUILD)/eco.sum: $(BUILD)/recover_$(LAST_STAGE).sum
 	$(call content_sum,$<,)
