@@ -631,3 +631,76 @@ before. The ECO's registers are not on the scan chains.
 
 The layout keeps every cell of the base in place, and the changed wiring lies on M1 to M6 and V0 to V5; V6, M7, the
 supply mesh's top layers (V7, M8, V8 and M9) and the pins are unchanged.
+
+Release 1.5, the second chip
+----------------------------
+
+Release 1.5 is the block for a second chip's slot, 186.30 um wide and 298.08 um high, with release 1.4's function
+at 1.41 GHz (``make GRADE=tall``). Its ports, clocks, resets, budgets as shares of the period, ring registers and
+scan are those of the wide block, and the neighbors keep their sides. Figures come from run R49, the layout of
+commit 50757bc.
+
+====================  ==============================================================
+item                  value
+====================  ==============================================================
+die                   (0, 0) to (186.30, 298.08) um, 55,532 um2, 1:1.6
+core                  (2.16, 2.16) to (184.14, 295.92) um, 53,458 um2
+window                two rows of eight banks across the core, the south row from
+                      y = 2.16 um, the band between the rows from 86.2 to 110.5 um,
+                      the north row up to 194.5 um
+logic                 north of the window, with the source buffer at the north edge
+placed cells          79,964 standard cells without fill, taps and decaps, 1,190 of
+                      them spare cells
+signal routing        M2 to M7, nothing above M7
+supply                rails on M1 and M2, straps on M5 to M9, pins on M9 (M8 and M9 in
+                      the LEF view)
+====================  ==============================================================
+
+The chip must not route over the block on M1 to M7. Pins follow the same rules as on the wide block: dictionary
+order within a group, from west to east on the north and south edges and from south to north on the west and east
+edges, and alternating layers where a group has two.
+
+===================  ===========================================  =====  ======  ==================  ============
+group                ports                                        edge   layers  span, um            pitch, um
+===================  ===========================================  =====  ======  ==================  ============
+seed link            ``seed_valid``, ``seed_ready``,              north  M5, M7  x 6.83 to 94.86     1.32 to 1.40
+                     ``seed_data[63:0]``
+source link          ``src_valid``, ``src_ready``,                north  M5, M7  x 99.80 to 159.31  0.41 to 0.51
+                     ``src_data[127:0]``
+reconstruction link  ``rec_valid``, ``rec_addr[11:0]``,           west   M4, M6  y 88.72 to 107.92   0.08 to 0.18
+                     ``rec_data[127:0]``, ``rec_ptr[7:0]``
+mode decision link   ``md_valid``, ``md_ready``,                  east   M4, M6  y 215.63 to 274.70  0.86 to 0.96
+                     ``md_data[63:0]``
+ring                 ``ring_in_valid``, ``ring_in_data[31:0]``,   south  M5, M7  x 6.44 to 61.58     0.80 to 0.90
+                     ``ring_out_valid``, ``ring_out_data[31:0]``
+clocks and resets    ``clk``, ``ring_clk``, ``ring_rst_n``,       south  M5      x 66.78 to 89.20    5.57 to 5.62
+                     ``rst_n``, ``test_mode``
+scan                 ``scan_en``, ``scan_in[15:0]``,              south  M5, M7  x 95.29 to 178.72  2.56 to 2.64
+                     ``scan_out[15:0]``
+===================  ===========================================  =====  ======  ==================  ============
+
+The reconstruction pins lie within the band's height, on M4 and M6 in turn, so that their wires need no track over
+the banks. Their pitch is that of the two layers together, and each layer's pins are 0.26 to 0.36 um apart. The
+south pins lie under the south bank row, and their nets run up over it on M5 and M7 to the band, where the ring
+node, its reset synchronizer and both clocks' root buffers stand.
+
+================  ============  ==========================================================================
+clock             port          mean arrival at the registers, SS and FF
+================  ============  ==========================================================================
+core              ``clk``       323.4 ps, 204.2 ps (``make GRADE=tall macro-clocks``)
+================  ============  ==========================================================================
+
+Port budgets count from that mean arrival, as on the wide block, and the chip's tree takes ``clk`` as a sink with
+that insertion delay. The tall die puts ``clk`` 86 um from its first row, so the insertion delay is about 18 ps
+longer at SS than release 1.0's 305 ps. The core clock skew is 56.5 ps at SS and 44.5 ps at FF against 60 ps.
+
+At sign-off (run R49) the output ports keep 47.9 ps of setup at SS (``md_data[2]``) and 47.1 ps of hold at FF
+(``md_data[20]``), and the port registers lie within 16.9 ps of the mean arrival at SS. The Liberty views of the
+hand-off give each port's slack within 0.94 ps at SS and 0.52 ps at FF of the block's own timing.
+
+The ring map is that of release 1.4: ``KEEP_DUPLICATES`` is bit 16 of ``STEP_LIMIT`` (address 0x02), staged,
+committed with the set and applied from the next block header, reset 0, with the behavior of each value as given
+in the release 1.4 section above. In release 1.5 it is written in the RTL, so its registers are ordinary registers
+of the design on the scan chains. The 16 chains hold 11,124 flops, 210 of them spare flops: chains 0 to 14 hold 711
+to 733 flops and chain 15 the 307 ring flops. The scan description of the hand-off lists the spare flops under
+their own names (``spare_cN_dff_K``). An ECO of the chip that takes one keeps its scan pins and chain position.

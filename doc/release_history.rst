@@ -275,3 +275,48 @@ Known limits of release 1.3:
 - On the grade's RTL the same five mutants survive. A sixth, in the preloaded row base, is killed by the grade's
   new case. The five were run again by hand on copies of the RTL, where the grade's list passed on each, which
   supports the reasoning and proves nothing.
+
+Release 1.4
+-----------
+
+Release 1.4 implements release 1.3's RTL again, unchanged, at 645 ps with 1,190 spare cells in 70 clusters
+(``make GRADE=spare``, the base), and puts one functional change into it through the metal and via masks alone
+(``make ECO=3``, the ECO): a ring control bit, ``KEEP_DUPLICATES`` (``STEP_LIMIT`` bit 16, reset 0), which turns off
+release 1.1's duplicate-seed drop when set. The specification's sections Spare cells and The metal-only ECO give
+the plan, and ``runs/release_1_4.rst`` the runs. The ECO keeps the base's cells and fill in place and changes
+67 nets on M1 to M6 and V0 to V5 (the configuration capture's two nets on M6), with V6, M7 and the supply mesh's
+layers above held. The base's figures come from run R42 (commit 28c3b57, the sign-off command's whole run and the
+project's own steps on the base's layout), the ECO's from run R43 (commit 99a9c39 with the records of this
+release; the ECO's layout is that of run R41, byte for byte). Paths through the macros, the macro power and the
+static drop rest on typical-only abstract SRAM models and are estimates. The base is signed off. The ECO's
+sign-off run ends SIGNOFF OPEN: every check passes but the goal on the nets routed again, which
+``signoff/pending`` lists, so the ECO is not signed off. In the release run (run R44, commit 7ec234f) ``make
+signoff`` rebuilt all six layouts byte for byte in 2 h 49 min and failed one step, the base's sign-off run, which
+started before release 1.1's DEF, its frozen start, was built; commit 7c1a068 orders the build, and its release
+run was not made. The base then passed the release bars (SIGNOFF PASS, 30 passed), and the ECO failed them on its
+open goal. CI on a clean clone of commit 7c1a068 passed in 31 min and rebuilt the layouts byte for byte. Release 1.5's
+release run, which makes ``make signoff`` of the corrected ordering run whole, gives release 1.4's outcome from it.
+
+=====================================  =============================================  ======================  ======================  ==========================
+target                                 limit or goal                                  base, R42               ECO, R43                check
+=====================================  =============================================  ======================  ======================  ==========================
+core clock, SS 0.63 V 100 C, 5% OCV    645 ps, 21 ps setup and 8 ps hold uncertainty  +6.1 ps, +4.1 ps        +0.7 ps, +4.1 ps        sign-off
+port budgets and port registers        40, 45, 65 and 50% of the period, 5%           held, 9.5 ps            held, 9.5 ps            sign-off
+core clock skew                        60 ps, worst timed pair                        50.3 ps SS, 30.7 ps FF  50.3 ps SS, 30.7 ps FF  ``make skew``
+step turnaround                        at most 14 cycles                              14                      14                      sign-off
+duplicate workload's schedule          at most 534.3 cycles per block                 534.3                   534.3 (bit at 0)        sign-off goals
+duplicates refined (bit at 1)          release 1.0's RTL at 645 ps, 645.6             -                       645.6 cycles per block  sign-off bench
+power                                  at most 179.0 mW                               176.8 mW                176.8 mW                sign-off goals
+cell area                              at most 13,270 um2                             11,763 um2              11,763 um2              sign-off goals
+hold cells                             at most 1,346                                  514                     514                     ``make hold-cells``
+SLVT share                             at most 25%                                    9.6%                    9.6%                    ``make check-route``
+spare cells                            1 to 2% of the placed cells, 25 um reach       1,190 (1.49%), 23.1 um  37 taken in 7 clusters  ``make check-floorplan``
+cells added, removed, moved, resized   0                                              -                       0, 0, 0, 0              sign-off frozen, goals
+nets routed again                      at most 60                                     -                       67, missed              sign-off goals
+layers held                            V6 to M9, the base's cells and fill            -                       held                    sign-off frozen
+static IR drop                         3% per rail                                    2.35%                   2.35%                   sign-off
+mutants and coverage                   85% and 70%, 90% lines and branches            27/30, 18/20, 100/99.5  27/30, 18/20, 100/99.5  sign-off
+equivalence                            proved                                         final netlist proved    proved to new netlist   sign-off, ``make equivalence``
+=====================================  =============================================  ======================  ======================  ==========================
+
+Known limits of release 1.4 are listed in the README while it is one of the two newest releases.

@@ -795,8 +795,10 @@ east, so that the shared segments and the source row run along one spine at the 
 lane's sum runs north to the compare tree. The source buffer and seed intake sit at the north edge under their
 pins, and cost, step control and the result queue at the east under the mode decision pins. The logic region is
 181.98 x 101.46 um. Less its south halo and the source buffer with its halo, about 17,900 um2 are left for about
-10,300 um2 of cells, a density of about 58%. The band has 181.98 x 20.3 um of rows between the halos and holds about
-800 um2 of cells, about 22%. The placement reports both densities.
+10,300 um2 of cells, a density of about 58%. The band has 181.98 x 20.3 um of rows between the halos and was
+estimated to hold about 800 um2 of cells, about 22%. The placement reports both densities. The first placement
+(run R45) gave 56.7% in the logic region and 47.1% (1,665 um2) in the band, since the placer also puts the row
+registers, which take three words from each bank row, and part of the aligner between the rows.
 
 Pins
 ~~~~
@@ -832,8 +834,11 @@ Clocking
 ~~~~~~~~
 
 ``clk`` enters at the south edge and drives 86 um of wire up to a root buffer (``BUFx16f``) in the band straight
-above its pin, so the pin's driver sees one wire and one buffer input. The tree is built from the root buffer's
-output with the 30 ps bound of release 1.4's base. The tree's buffers stand in the band and the logic region, and
+above its pin, so the pin's driver sees one wire and one buffer input. The tree builder places its root buffer
+there itself, since the band holds the nearest rows to the pin. The tree is built with a bound of 20 ps, tighter
+than release 1.4's 30 ps: the branches to the window and to the logic region part right above the root, so a pair
+between them shares little of the tree, and with 30 ps the worst timed pair came to 61.0 ps at SS (runs R46 and
+R47). The tree's buffers stand in the band and the logic region, and
 the wires between them cross the north row over the banks on M5 and M7, since the channels hold no cells. Each
 macro clock pin gets a buffer of its own beside it before the tree, as in release 1.4's base, so the banks hang on
 the register tree. ``ring_clk`` gets a root buffer in the band in the same
@@ -911,4 +916,15 @@ SLVT share             at most 10%        release 1.2's 4.8% and release 1.4's b
 =====================  =================  =============================================================  ==========
 
 Power, cell area and the duplicate schedule are goals of the sign-off configuration. The hold cells are held by
-``make GRADE=tall hold-cells`` and the SLVT share by ``make GRADE=tall check-route``.
+``make GRADE=tall hold-cells`` and the SLVT share by ``make GRADE=tall check-floorplan``.
+
+Stages
+~~~~~~
+
+The derivative runs the layout stages of release 1.4's base: the tree and routing stages with 15 ps of setup and
+5 ps of hold margin on the layout tool's estimates, then the post-route stages on the open extractor's parasitics
+with 5 ps of setup and 4 ps of hold margin (repair, hold cells on the missed ends alone, threshold swaps,
+downsizing, electrical limits and skew, and the last hold repair). A last stage then times the layout in the
+flow's own mode as well, in which ``scan_en`` and ``test_mode`` are free and no case analysis picks among the
+cells' conditional arcs, and sizes up the cells of the paths that miss there, since the routed-layout check reads
+that mode. On the layout of run R48 it resized one gate.

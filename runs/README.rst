@@ -103,6 +103,15 @@ R43  ECO, new netlist,   99a9c39    +0.7    0       +4.1     -         0    11,7
 R44  make signoff of     7ec234f    +0.7    0       +4.1     -         0    11,763    72,562  ``release_1_4.rst``
      six releases,
      release bars
+R45  placement, tall     63d6da6    -153.6  -270.8  -        -         -    -         72,678  ``release_1_5.rst``
+R46  whole sign-off,     4f37280    +6.6    0       +4.2     -         0    11,633    72,661  ``release_1_5.rst``
+     tall
+R47  tree bound 20 ps,   4f37280    +5.5    0       +4.1     -         0    11,718    72,661  ``release_1_5.rst``
+     tall
+R48  whole sign-off,     9aa5e76    +5.8    0       +4.3     -         0    11,718    72,661  ``release_1_5.rst``
+     tall, record
+R49  whole sign-off,     50757bc    +5.8    0       +4.3     -         0    11,718    72,661  ``release_1_5.rst``
+     tall, record
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
@@ -120,3 +129,7 @@ Slack of R34 to R39 is the open extractor's after the post-route stages or the E
 The ECO's cells are those of its resynthesized patched RTL up to R41, and of its new netlist (the base's synthesis
 with the gate table applied) from R43. The base's and the ECO's floorplan pictures are the
 same (``layout_spare.png``).
+
+Runs R45 to R49 are release 1.5's, the tall derivative (``signoff/epazote_ibc_tall.toml``, rows
+``epazote_ibc_tall`` from run R49). R45's slack is the layout tool's estimate at placement, R47's the open
+extractor's after the post-route stages, and the others sign-off's.

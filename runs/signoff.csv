@@ -212,3 +212,55 @@ epazote_ibc_spare,setup_slack_ns,0.006138
 epazote_ibc_spare,synth_cells,72525
 epazote_ibc_spare,timed_endpoints,48568
 epazote_ibc_spare,wire_length_um,740168
+epazote_ibc_tall,bench_blocks_16x16,124
+epazote_ibc_tall,bench_blocks_8x8,122
+epazote_ibc_tall,bench_blocks_per_second,2.21398e+06
+epazote_ibc_tall,bench_cycles,163192
+epazote_ibc_tall,bench_cycles_per_block,637.1
+epazote_ibc_tall,bench_cycles_per_block_16x16,1121.2
+epazote_ibc_tall,bench_cycles_per_block_8x8,145
+epazote_ibc_tall,bench_duplicates_blocks_16x16,123
+epazote_ibc_tall,bench_duplicates_blocks_8x8,117
+epazote_ibc_tall,bench_duplicates_blocks_per_second,2.61246e+06
+epazote_ibc_tall,bench_duplicates_cycles_per_block,539.9
+epazote_ibc_tall,bench_duplicates_cycles_per_block_16x16,974.6
+epazote_ibc_tall,bench_duplicates_cycles_per_block_8x8,82.9
+epazote_ibc_tall,bench_duplicates_lane_occupancy_pct,84.3
+epazote_ibc_tall,bench_duplicates_schedule_cycles_per_block,534.3
+epazote_ibc_tall,bench_duplicates_stall_share_pct,1.04
+epazote_ibc_tall,bench_keep_duplicates_blocks_16x16,123
+epazote_ibc_tall,bench_keep_duplicates_blocks_8x8,117
+epazote_ibc_tall,bench_keep_duplicates_blocks_per_second,2.18466e+06
+epazote_ibc_tall,bench_keep_duplicates_cycles_per_block,645.6
+epazote_ibc_tall,bench_keep_duplicates_cycles_per_block_16x16,1145.9
+epazote_ibc_tall,bench_keep_duplicates_cycles_per_block_8x8,119.7
+epazote_ibc_tall,bench_keep_duplicates_lane_occupancy_pct,91.5
+epazote_ibc_tall,bench_keep_duplicates_quiet_blocks_16x16,123
+epazote_ibc_tall,bench_keep_duplicates_quiet_blocks_8x8,117
+epazote_ibc_tall,bench_keep_duplicates_quiet_blocks_per_second,2.20873e+06
+epazote_ibc_tall,bench_keep_duplicates_quiet_cycles_per_block,638.6
+epazote_ibc_tall,bench_keep_duplicates_quiet_cycles_per_block_16x16,1133.7
+epazote_ibc_tall,bench_keep_duplicates_quiet_cycles_per_block_8x8,118
+epazote_ibc_tall,bench_keep_duplicates_quiet_lane_occupancy_pct,91.5
+epazote_ibc_tall,bench_keep_duplicates_quiet_schedule_cycles_per_block,638.6
+epazote_ibc_tall,bench_keep_duplicates_quiet_stall_share_pct,0
+epazote_ibc_tall,bench_keep_duplicates_schedule_cycles_per_block,638.6
+epazote_ibc_tall,bench_keep_duplicates_stall_share_pct,1.09
+epazote_ibc_tall,bench_lane_occupancy_pct,94.1
+epazote_ibc_tall,bench_schedule_cycles_per_block,630
+epazote_ibc_tall,bench_stall_cycles,1728
+epazote_ibc_tall,bench_stall_share_pct,1.1
+epazote_ibc_tall,bench_turnaround_cycles,14
+epazote_ibc_tall,cell_area_um2,11718
+epazote_ibc_tall,core_area_um2,37735.4
+epazote_ibc_tall,die_area_um2,55532.3
+epazote_ibc_tall,excepted_endpoints,2632
+epazote_ibc_tall,exceptions,12
+epazote_ibc_tall,hold_slack_ns,0.004298
+epazote_ibc_tall,max_delays_ns,10.709
+epazote_ibc_tall,period_ns,0.709
+epazote_ibc_tall,power_mw,160.174
+epazote_ibc_tall,setup_slack_ns,0.005775
+epazote_ibc_tall,synth_cells,72661
+epazote_ibc_tall,timed_endpoints,49014
+epazote_ibc_tall,wire_length_um,860646

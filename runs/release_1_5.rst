@@ -1,0 +1,163 @@
+R45 to R48: release 1.5, the tall derivative
+============================================
+
+The derivative is release 1.4's function, release 1.3's sources with the ECO's patch, synthesized at 709 ps and
+implemented in the second chip's slot of 186.30 x 298.08 um (``make GRADE=tall``, in ``build/epazote_ibc_tall``).
+Its goals were set in ``signoff/epazote_ibc_tall.toml`` at commit 63d6da6, with the plan and its review, before
+the first layout run, and were not changed after. Every layout run used eight threads.
+
+R45: first placement
+--------------------
+
+The flow of commit 63d6da6 through placement. Synthesis gave 72,678 cells (10,926 registers). The floorplan came out
+as planned: 16 banks in R0 and MY, channels of 12.055 um without rows, a band of 24.3 um, 63.20% of the core before
+the spares and 63.52% with them. Placement ended at -153.6 ps on one path and -15.8 ps on the next:
+
+.. code-block:: text
+
+   Startpoint: u_core_reset.stage2$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: md_valid (output port clocked by clk)
+    69.58  189.16 v u_core_reset.u_reset_select/Y (AO22x1_ASAP7_75t_L)
+    44.26  379.51 v output461/Y (BUFx6f_ASAP7_75t_SL)
+  -460.85  227.15   output external delay
+          -153.64   slack (VIOLATED)
+
+The plan had put both reset synchronizers into the band with the ring node. The core's synchronized reset gates
+``md_valid``, ``seed_ready`` and ``src_ready``, and from the band its path to the mode decision pins on the east edge
+of the logic region is about 200 um, against the 227 ps that the port's 65% output budget leaves. The trial global
+route put 1,566 edges over the adjusted capacity (all with free tracks), most of them in the band and over the
+north row's south end between x = 50 and 100 um: the reconstruction pins spread 30 um above and below the band on
+M6, whose only horizontal tracks over the banks are M6, and the ring node's 470 cells moved into the band there.
+The grid reported eight rails, those of the first row above the north bank row, without a via over two strap
+pitches, since the core straps stop 2 um above the banks and that row started 2.09 um above them.
+
+Fixes of commit 4f37280: the core reset synchronizer stays where the placer puts it, the reconstruction pins lie
+within the band's height on M4 and M6, and rows keep 2.3 um from a bank in y. Placement then ended at +24.6 ps with
+1,112 edges over the adjusted capacity, the band at 47.1% (1,665 um2 of cells, about twice the plan's 800 um2,
+since the placer also put the row registers and part of the aligner there) and the logic region at 56.7%.
+
+The first tree stage also put a root buffer of its own beside each clock pin. The tree builder kept it, placed its
+own root buffer ahead of it in the band, and moved the project's buffer into the logic region as a second level,
+so the project's buffer was dropped: the builder's root buffers stand in the band at (65.6, 92.1) and
+(67.0, 102.6) um, straight above the ``clk`` and ``ring_clk`` pins.
+
+R46: first routed derivative
+----------------------------
+
+The flow of commit 4f37280 to GDS, the own checks and the whole sign-off run. Routing ended with 0 DRC markers, and
+the post-route stages at +6.3 ps of setup (SS) and +4.1 ps of hold (FF) on the open extractor's parasitics, with
+291 hold cells and 11,632.6 um2 of logic cells. The sign-off run passed 28 checks and failed only ``record``, since
+the level had no row in ``runs/signoff.csv`` yet: setup +6.6 ps, hold +4.2 ps, power 158.73 mW, cell area
+11,633 um2, static drop 2.67%, every goal met.
+
+The project's skew check failed at SS:
+
+.. code-block:: text
+
+   skew slow  FAIL  61.0 ps worst timed pair, late against early with common-path credit (setup 53.9, hold 61.0)
+   hold pair: launch u_step.issue_read_row[5]$_DFF_P_/CLK, capture u_window.g_bank[13].u_bank.u_ram/clk,
+              common-path credit 15.9 ps, charge 61.0 ps
+
+In the tall die the tree's root stands in the band, and its first branches part there for the logic region and
+the window, so a pair between a step control register and a south-row bank shares little more than the root
+(15.9 ps of credit). Banks 1, 13, 14 and 15 were clocked 12 to 16 ps after the median of the registers that drive
+their inputs at FF (``make GRADE=tall macro-clocks``). The other checks passed: floorplan, routed layout (SLVT 4.0%),
+stall paths (+127.4 ps worst at the clock gate enables), hold cells (291 against 1,755) and the four-state check
+of the RTL and the final netlist.
+
+R47: tree bound of 20 ps
+------------------------
+
+The tree stage of commit 4f37280 with the builder's skew bound at 20 ps in place of 30 ps, in a scratch build. The
+spread of arrivals within one analysis at SS fell from 41.3 to 30.3 ps and the worst timed pair from 61.0 to
+56.5 ps. The tree's balance costs some hold: the post-route stages put in 542 hold cells against 291.
+
+========================  ==========  ==========
+figure                    R46         R47
+========================  ==========  ==========
+worst pair SS             61.0 ps     56.5 ps
+worst pair FF             46.8 ps     44.5 ps
+setup, SS                 +6.3 ps     +5.5 ps
+hold, FF                  +4.1 ps     +4.1 ps
+hold cells                291         542
+logic cells, um2          11,632.6    11,718.0
+========================  ==========  ==========
+
+Setup and hold are the open extractor's after the last post-route stage. Commit 9aa5e76 takes the 20 ps bound.
+
+R48: sign-off of the 20 ps tree, record
+---------------------------------------
+
+The flow of commit 9aa5e76, rebuilt in ``build/epazote_ibc_tall``, gave the same final DEF as R47 byte for byte
+(1c30d5ac). The sign-off command's whole run with ``--record`` passed: SIGNOFF PASS, 28 passed, setup +5.8 ps at SS,
+hold +4.3 ps at FF, power 160.17 mW, cell area 11,718 um2, static drop 2.67%, port register skew 16.9 ps, mutants 27
+of 30 and 18 of 20 with the same survivors as every release. Its RTL comparison rests on random cycles for 619 of
+35,325 points.
+
+The project's routed-layout check failed on setup, which no other check had shown:
+
+.. code-block:: text
+
+   setup          FAIL  worst setup slack -0.3 ps
+
+It times the layout in the flow's own mode, with ``scan_en`` and ``test_mode`` free, and both corners in one
+session. The path from ``u_step.u_rate.difference_x_held[2]`` to ``component_rate_held[4]`` read -0.35 ps there
+and +11.3 ps in the functional mode at SS alone. Two AO21x1 gates on it read 36.8 and 37.2 ps there against 31.2
+and 31.3 ps, at the same load and input slew; the cell's Liberty times it through conditional arcs. Commit 50757bc
+adds a last post-route stage (``tall/flow_setup.tcl``) that adds the flow's mode to the stage's scenes and sizes up
+the cells of paths that miss in it. On a copy of R48's layout it resized one gate and routed two nets again, with
+0 DRC markers: the flow's mode read +2.4 ps, and the functional mode kept +5.5 ps of setup and +4.1 ps of hold on
+the open extractor's parasitics.
+
+R49: the derivative's final layout, record
+------------------------------------------
+
+The flow of commit 50757bc in ``build/epazote_ibc_tall``: the last stage resized the same gate as on the copy, and
+the final DEF (ee34342b) equals the copy's byte for byte. The sign-off command's whole run with ``--record`` gave
+SIGNOFF PASS with 28 checks passed (N/A: frozen, antenna, rebuilt, levels, faults, record), in 20 min 33 s. Every
+step of the derivative's ``make signoff`` list passed on the same layout.
+
+.. code-block:: text
+
+   setup/func/SS         0.005775 ns, g_lane[3].u_lane.reference_pixels[56] to butterfly_held[42]
+   hold/func/FF          0.004298 ns, g_lane[2].u_lane.column_held[33] to g_lane[1].u_lane.accumulators[477]/SI
+   port_skew/func/SS/clk 0.016936 ns (at most 0.03545), 0 of 655 port registers over
+   drop/VDD              2.6687 % (at most 3), 18.7 mV at u_source.u_ram.u_ram
+   lines, branches       100 %, 99.486 %
+   SIGNOFF PASS epazote_ibc_tall: 28 passed
+
+==========================================  ===========================================================
+own step                                    result
+==========================================  ===========================================================
+``check-floorplan``                         29 items pass: outline, 63.52% with the spares, banks in R0
+                                            and MY, channels of 12.05 um without rows, band 24.34 um, 494
+                                            band cells, spares 1.50% and 19.6 um reach, 210 spare flops
+                                            on the chains, SLVT 4.3%
+``check-route``                             0 DRC markers, setup +2.4 ps in the flow's mode, hold +4.1 ps
+``skew``                                    56.5 ps SS, 44.5 ps FF
+``macro-clocks``                            every bank within 9.6 ps at SS and 9.5 ps at FF of the median
+                                            of the registers that drive its inputs
+``stall-paths``                             +127 ps worst at the clock gate enables, 0 negative
+``scan-shift``                              16 chains (711 to 733 flops, 307 on chain 15), 0 wrong bits
+``hold-cells``                              542 against 1,755; 176 before macro inputs
+``leakage``                                 1,024.3 uW at SS 100 C
+``xcheck``, ``xcheck-netlist``              pass on the RTL and on the final netlist
+``equivalence``                             final netlist proved equal to the patched RTL in 30 s
+``bench-assert``                            every run from three random starts with assertions on
+``handoff``                                 LEF 186.300 x 298.080 um with 515 signal pins (north 196,
+                                            south 104, west 149, east 66), GDS, scan description of 16
+                                            chains, Liberty port slacks within 0.94 ps at SS and 0.52 ps
+                                            at FF of the block, SDC of both modes
+``paths``                                   window read +190.6 ps, bank inputs +9.7 ps, lane datapath
+                                            +5.5 ps at SS; 189 hold cells before 124 macro inputs
+==========================================  ===========================================================
+
+The window read class keeps 190.6 ps at SS, more than the plan's estimate of about 120 ps for the south row, since
+the row registers stand in the band between the rows. The congestion picture (``layout_tall_congestion.png``) shows
+the crowded part of the global route: the south row's words run north from the row registers in the band over the
+north row's second and third banks to the aligner, where the markers over the adjusted capacity lie. The
+throughput of the sustained workload at 1.41 GHz is 637.1 cycles per block, 2.21 million blocks per second, with
+94.1% lane occupancy and a longest turnaround of 14 cycles, the figures of release 1.2 at the same period.
+
+The floorplan check was seen to fail on the wide die's final DEF of release 1.4's base, on 8 items (outline, band,
+orientation, channels, source, channel rows, band cells and spare flops off the chains).
