@@ -536,8 +536,10 @@ word's hold and ``check_seed`` 0, and found them to agree. The rows below are th
        entry bits as unknown, which masks the three compare products on their way to ``a_present``.
      - moderate
      - None in release 1.4. Scan-capable spares stitched into the chains in the base would take one more mux a
-       flop and a chain order that holds spares; the miss is listed as an open point.
-     - open point of release 1.4
+       flop and a chain order that holds spares; the miss is listed as an open point. Release 1.5's spare flops
+       are scan flops spliced into the chains, and an ECO that takes one keeps its scan pins.
+     - open point of release 1.4; for release 1.5, ``make GRADE=tall scan-shift`` and the spare-chains item of
+       ``make GRADE=tall check-floorplan`` (run R49)
    * - MR-8
      - A changed net whose base wiring runs on M6 or M7 is rerouted there when it gains or loses a branch, so the
        held layers change.
@@ -593,7 +595,8 @@ reviewed before the first layout run by a reviewer who had only the requirements
        pins' nets run up over the south row. The core reset synchronizer stays among its loads, since from the band
        its output missed the ``md_valid`` port budget by 154 ps (run R45).
      - the band-cells item of ``make GRADE=tall check-floorplan`` and the placement's density report; the clock
-       slew at the root buffers' inputs at SS and the ring port budgets at sign-off, in the run record
+       slew at the root buffers' inputs at SS (``make GRADE=tall macro-clocks``, 61.6 ps for ``clk``, run R49) and
+       the ring port budgets at sign-off
    * - TR-3
      - The requirements' outline is 1.6:1 wide and the slot is 1:1.6 tall, and the spare cells and release 1.4's
        function change the starting netlist, so a check that holds the wide aspect or the old utilization fails or

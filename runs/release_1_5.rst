@@ -136,7 +136,9 @@ own step                                    result
 ``check-route``                             0 DRC markers, setup +2.4 ps in the flow's mode, hold +4.1 ps
 ``skew``                                    56.5 ps SS, 44.5 ps FF
 ``macro-clocks``                            every bank within 9.6 ps at SS and 9.5 ps at FF of the median
-                                            of the registers that drive its inputs
+                                            of the registers that drive its inputs; slew at the root
+                                            buffers' inputs at SS 61.6 ps (``clk``) and 71.9 ps
+                                            (``ring_clk``), 39.4 and 48.5 ps at FF
 ``stall-paths``                             +127 ps worst at the clock gate enables, 0 negative
 ``scan-shift``                              16 chains (711 to 733 flops, 307 on chain 15), 0 wrong bits
 ``hold-cells``                              542 against 1,755; 176 before macro inputs
@@ -151,6 +153,10 @@ own step                                    result
 ``paths``                                   window read +190.6 ps, bank inputs +9.7 ps, lane datapath
                                             +5.5 ps at SS; 189 hold cells before 124 macro inputs
 ==========================================  ===========================================================
+
+Each clock pin drives about 86 um of wire up to its root buffer in the band, so the root buffer's input sees a
+slew of 61.6 ps at SS, slower than the tree's own (at most 27.4 ps at the registers at TT, sign-off's clocks check).
+No limit of the project or of sign-off applies there; the Liberty tables of ``BUFx16f`` reach 320 ps.
 
 The window read class keeps 190.6 ps at SS, more than the plan's estimate of about 120 ps for the south row, since
 the row registers stand in the band between the rows. The congestion picture (``layout_tall_congestion.png``) shows

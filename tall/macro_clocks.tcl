@@ -43,6 +43,18 @@ foreach cell [get_cells -filter "ref_name =~ fake*" *] {
         $middle [lindex $arrivals end] $gap [llength $arrivals]]
 }
 puts $report [format "mean register arrival %.1f ps" $mean]
+
+# Each clock pin drives the wire up to its root buffer in the band before any buffer.
+foreach port {clk ring_clk} {
+    set root [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+    if {[llength $root] != 1} {
+        error "macro clocks: $port drives [llength $root] pins"
+    }
+    set line [format "root %s: %s, slew %.1f ps, arrival %.1f ps" $port [get_full_name $root] \
+        [get_property $root slew_max] [get_property $root arrival_max_rise]]
+    puts $report $line
+    puts "macro clocks $corner $line"
+}
 close $report
 puts [format "macro clocks %s: worst macro clock %.1f ps from the median of its input registers, mean register arrival %.1f ps" \
     $corner $worst $mean]
