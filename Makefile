@@ -654,8 +654,9 @@ endif
 # list, which ends with the ECO's list, runs beside them. Release 1.1's final DEF is built first, since the base's
 # sign-off run holds its pins and outline to it (the release run of commit 7ec234f started the base's list at once,
 # and its sign-off run found no such file). The newest release's hand-off views are written and checked last, since
-# they are held to release 1.1's. Release 1.5's list runs beside the others, and its hand-off views come after
-# release 1.4's. The sign-off runs take a lock, so that one at a time uses the machine's memory.
+# they are held to release 1.1's. Release 1.5's list starts once the grade's layout is built, so that no more than
+# two layouts are built beside a sign-off run in the machine's memory, and its hand-off views come after release
+# 1.4's. The sign-off runs take a lock, so that one at a time uses the machine's memory.
 ifeq ($(ECO)$(GRADE),0)
 signoff:
 	@mkdir -p build
@@ -664,12 +665,15 @@ signoff:
 	$(MAKE) --no-print-directory ECO=3 source
 	$(MAKE) --no-print-directory GRADE=tall source
 	$(MAKE) --no-print-directory ECO=1 eco
+	@rm -f build/signoff_grade_build.rc
 	@status=0; \
-	$(MAKE) --no-print-directory GRADE=fast eco > build/signoff_grade_build.log 2>&1 & grade=$$!; \
+	{ $(MAKE) --no-print-directory GRADE=fast eco > build/signoff_grade_build.log 2>&1; \
+		echo $$? > build/signoff_grade_build.rc; \
+		$(MAKE) --no-print-directory GRADE=tall signoff-steps > build/signoff_tall.log 2>&1; } & tall=$$!; \
 	$(MAKE) --no-print-directory GRADE=spare signoff-steps > build/signoff_spare.log 2>&1 & spare=$$!; \
-	$(MAKE) --no-print-directory GRADE=tall signoff-steps > build/signoff_tall.log 2>&1 & tall=$$!; \
 	$(MAKE) --no-print-directory signoff-steps || status=1; \
-	wait $$grade || { status=1; tail -20 build/signoff_grade_build.log; }; \
+	while [ ! -f build/signoff_grade_build.rc ]; do sleep 20; done; \
+	test "$$(cat build/signoff_grade_build.rc)" = 0 || { status=1; tail -20 build/signoff_grade_build.log; }; \
 	$(MAKE) --no-print-directory GRADE=fast signoff-steps || status=1; \
 	wait $$spare || status=1; \
 	echo "signoff: release 1.4"; cat build/signoff_spare.log; \
