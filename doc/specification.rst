@@ -758,7 +758,8 @@ A channel carries only its pair's pin wiring: the 128 write data nets that both 
 nets, the two banks' address, enable and clock nets, about 405 nets. Its vertical layers M3, M5 and M7 give about
 773 tracks. The logic of each bank (address select, enables, the row select register and the AND of the row select
 with the read word) sits at its channel's north mouth, in the band for the south row and in the first rows of the
-logic region for the north row. Each bank and these registers share a clock leaf.
+logic region for the north row. Each bank's clock pin hangs on the register tree beside these registers, through a
+buffer of its own (see the clocking below).
 
 The row select of a row is a one-hot AND-OR chain through the row's four mouths onto three 128-bit buses. The south
 row's buses leave the band and run north over the north row on M5 and M7 to the aligner, which lies along the
@@ -777,7 +778,10 @@ total                                  480 ps         415 ps
 =====================================  =============  =============
 
 The stage has 709 - 21 - 60 - 24 = 604 ps, so the south row keeps about 120 ps. The first placement must confirm
-it (the window read class of the path table).
+it (the window read class of the path table). In the RTL the stage ends at the row registers, which take three
+words from each bank row, and the next stage carries the words on to the aligner. The placer puts the row registers
+in the band between the rows, so the routed layout keeps 190.6 ps in the class at SS (run R49), and the wire over
+the north row falls in the next stage.
 
 The reconstruction link enters on M6 on the west edge at the band's height. Its port registers (``write_valid``,
 ``write_word`` and ``write_data``) sit in the band beside the pins, and the write bus runs east along the band and
