@@ -660,24 +660,24 @@ The chip must not route over the block on M1 to M7. Pins follow the same rules a
 order within a group, from west to east on the north and south edges and from south to north on the west and east
 edges, and alternating layers where a group has two.
 
-===================  ===========================================  =====  ======  ==================  ============
-group                ports                                        edge   layers  span, um            pitch, um
-===================  ===========================================  =====  ======  ==================  ============
-seed link            ``seed_valid``, ``seed_ready``,              north  M5, M7  x 6.83 to 94.86     1.32 to 1.40
+===================  ===========================================  =====  ======  ===================  ============
+group                ports                                        edge   layers  span, um             pitch, um
+===================  ===========================================  =====  ======  ===================  ============
+seed link            ``seed_valid``, ``seed_ready``,              north  M5, M7  x 6.83 to 94.86      1.32 to 1.40
                      ``seed_data[63:0]``
-source link          ``src_valid``, ``src_ready``,                north  M5, M7  x 99.80 to 159.31  0.41 to 0.51
+source link          ``src_valid``, ``src_ready``,                north  M5, M7  x 99.80 to 159.31    0.41 to 0.51
                      ``src_data[127:0]``
-reconstruction link  ``rec_valid``, ``rec_addr[11:0]``,           west   M4, M6  y 88.72 to 107.92   0.08 to 0.18
+reconstruction link  ``rec_valid``, ``rec_addr[11:0]``,           west   M4, M6  y 88.72 to 107.92    0.08 to 0.18
                      ``rec_data[127:0]``, ``rec_ptr[7:0]``
-mode decision link   ``md_valid``, ``md_ready``,                  east   M4, M6  y 215.63 to 274.70  0.86 to 0.96
+mode decision link   ``md_valid``, ``md_ready``,                  east   M4, M6  y 215.63 to 274.70   0.86 to 0.96
                      ``md_data[63:0]``
-ring                 ``ring_in_valid``, ``ring_in_data[31:0]``,   south  M5, M7  x 6.44 to 61.58     0.80 to 0.90
+ring                 ``ring_in_valid``, ``ring_in_data[31:0]``,   south  M5, M7  x 6.44 to 61.58      0.80 to 0.90
                      ``ring_out_valid``, ``ring_out_data[31:0]``
-clocks and resets    ``clk``, ``ring_clk``, ``ring_rst_n``,       south  M5      x 66.78 to 89.20    5.57 to 5.62
+clocks and resets    ``clk``, ``ring_clk``, ``ring_rst_n``,       south  M5      x 66.78 to 89.20     5.57 to 5.62
                      ``rst_n``, ``test_mode``
-scan                 ``scan_en``, ``scan_in[15:0]``,              south  M5, M7  x 95.29 to 178.72  2.56 to 2.64
+scan                 ``scan_en``, ``scan_in[15:0]``,              south  M5, M7  x 95.29 to 178.72    2.56 to 2.64
                      ``scan_out[15:0]``
-===================  ===========================================  =====  ======  ==================  ============
+===================  ===========================================  =====  ======  ===================  ============
 
 The reconstruction pins lie within the band's height, on M4 and M6 in turn, so that their wires need no track over
 the banks. Their pitch is that of the two layers together, and each layer's pins are 0.26 to 0.36 um apart. The

@@ -642,9 +642,9 @@ every register that the ECO adds or changes, and ``ring_out_data``; the points t
 datapath registers that the ECO leaves alone. A proof of the final or the new netlist against the patched RTL
 itself stayed undecided.
 
-======================================  =====  =========================================================================
+======================================  ====== =========================================================================
 gate                                    kind   function and reason
-======================================  =====  =========================================================================
+======================================  ====== =========================================================================
 staged bit                              dff    ring_clk; D from the write-or-hold select below
 write or hold                           aoi22  step write enable with the inverted input register bit 16, or the
                                                register's own inverted output, in one gate
@@ -673,7 +673,7 @@ checked entry's bit                     ao22   the entry's inverted bit, selecte
 duplicate mask                          and2,  the duplicate term has no net of its own: it reaches ``a_present``'s D as
                                         ao21   three products of the compare. Each product is masked on a leg with 96 to
                                                346 ps of slack, so no gate is added on the 15 ps compare leg
-======================================  =====  =========================================================================
+======================================  ====== =========================================================================
 
 The ECO takes 10 flops and 27 gates from 7 clusters. Every flop keeps its clock pin: the three ring registers take
 the flops of the cluster among the ring logic, which are on ``ring_clk``, and the core registers take flops on
@@ -903,21 +903,21 @@ The derivative's goals are set in its configuration before its first layout run 
 comes from release 1.2, the 1.41 GHz grade's last layout at the same period and function but for the control bit,
 and from release 1.4's base, which measured what the spares add, and none is looser than release 1.1's figure.
 
-=====================  =================  =============================================================  ==========
-goal                   value              derivation                                                     release 1.1
-=====================  =================  =============================================================  ==========
-power, TT workload     at most 162.5 mW   159.51 mW of release 1.2, the spares' 0.9 mW of release 1.4's  162.90 mW
-                                          base scaled to 709 ps (0.82 mW), and 2.2 mW for the window
-                                          buses of the tall floorplan, rounded to 162.5 mW
-cell area              at most 11,900 um2 11,515.5 um2 of release 1.2, 172 um2 of spare cells, and 1.8%   12,064.2
-                                          for the scan spare flops' chain buffers and a new layout's      um2
-                                          repair
-duplicate schedule     at most 534.3      the slot schedule's estimate, as in releases 1.1 to 1.4       534.3
+=====================  ==================  =============================================================  ===========
+goal                   value               derivation                                                     release 1.1
+=====================  ==================  =============================================================  ===========
+power, TT workload     at most 162.5 mW    159.51 mW of release 1.2, the spares' 0.9 mW of release 1.4's  162.90 mW
+                                           base scaled to 709 ps (0.82 mW), and 2.2 mW for the window
+                                           buses of the tall floorplan, rounded to 162.5 mW
+cell area              at most 11,900 um2  11,515.5 um2 of release 1.2, 172 um2 of spare cells, and 1.8%  12,064.2
+                                           for the scan spare flops' chain buffers and a new layout's     um2
+                                           repair
+duplicate schedule     at most 534.3       the slot schedule's estimate, as in releases 1.1 to 1.4        534.3
                        cycles per block
-hold cells             at most 1,755      release 1.2's count at 709 ps, which release 1.4's base        5,682
-                                          brought to 514 at 645 ps with the same stages
-SLVT share             at most 10%        release 1.2's 4.8% and release 1.4's base's 9.6%              19.0%
-=====================  =================  =============================================================  ==========
+hold cells             at most 1,755       release 1.2's count at 709 ps, which release 1.4's base        5,682
+                                           brought to 514 at 645 ps with the same stages
+SLVT share             at most 10%         release 1.2's 4.8% and release 1.4's base's 9.6%               19.0%
+=====================  ==================  =============================================================  ===========
 
 Power, cell area and the duplicate schedule are goals of the sign-off configuration. The hold cells are held by
 ``make GRADE=tall hold-cells`` and the SLVT share by ``make GRADE=tall check-floorplan``.
