@@ -167,3 +167,14 @@ throughput of the sustained workload at 1.41 GHz is 637.1 cycles per block, 2.21
 
 The floorplan check was seen to fail on the wide die's final DEF of release 1.4's base, on 8 items (outline, band,
 orientation, channels, source, channel rows, band cells and spare flops off the chains).
+
+CI with the derivative
+----------------------
+
+``bash .ci/run`` on a clean clone of commit 89af489, with an empty HOME and no build folder, passed in 27 min 41 s:
+releases 1.0 to 1.2 in one list (10 passed, with release 1.1's 8 and release 1.2's 7), release 1.4's base with the
+ECO's layout list (7 and 4 passed), the ECO's function list (3 passed) and release 1.5's list (7 passed: the lock,
+design and bench lists, the flow to GDS, the floorplan and routed-layout checks, ``signoff run --early``, the
+equivalence proof and the four-state check of the final netlist). Every DEF that it built equals the records byte
+for byte: ee34342b (release 1.5), 3590eecc and 9e4aa024 (release 1.4's base and ECO), e8fbacc0, 9ea093e2 and
+f6bcfa52 (releases 1.0 to 1.2). The fourth list made CI no slower than the three of commit ca3a4f8 (1,860 s).
