@@ -1,4 +1,4 @@
-R45 to R48: release 1.5, the tall derivative
+R45 to R50: release 1.5, the tall derivative
 ============================================
 
 The derivative is release 1.4's function, release 1.3's sources with the ECO's patch, synthesized at 709 ps and
@@ -178,3 +178,14 @@ design and bench lists, the flow to GDS, the floorplan and routed-layout checks,
 equivalence proof and the four-state check of the final netlist). Every DEF that it built equals the records byte
 for byte: ee34342b (release 1.5), 3590eecc and 9e4aa024 (release 1.4's base and ECO), e8fbacc0, 9ea093e2 and
 f6bcfa52 (releases 1.0 to 1.2). The fourth list made CI no slower than the three of commit ca3a4f8 (1,860 s).
+
+R50: the derivative's list on a clean clone
+-------------------------------------------
+
+On the clean clone of commit 89af489 that CI had built, ``make GRADE=tall signoff-steps`` and then ``make GRADE=tall
+handoff`` ran the derivative's whole list as ``make signoff`` runs it, in 23 min 28 s: ``signoff: 16 passed, 0
+failed``, with the sign-off command's run at SIGNOFF PASS, 29 passed (the record check now passes against the
+committed rows of run R49), and every hand-off view written and checked. The layout was CI's, byte for byte the
+final DEF of R49. The order of ``make signoff``'s lists, with the derivative's list started once the grade's layout
+is built, was tried with a stand-in for make that only logs and sleeps: every list ran in its place, and a failed
+grade build made the whole target fail.
