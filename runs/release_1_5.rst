@@ -91,8 +91,10 @@ R48: sign-off of the 20 ps tree, record
 The flow of commit 9aa5e76, rebuilt in ``build/epazote_ibc_tall``, gave the same final DEF as R47 byte for byte
 (1c30d5ac). The sign-off command's whole run with ``--record`` passed: SIGNOFF PASS, 28 passed, setup +5.8 ps at SS,
 hold +4.3 ps at FF, power 160.17 mW, cell area 11,718 um2, static drop 2.67%, port register skew 16.9 ps, mutants 27
-of 30 and 18 of 20 with the same survivors as every release. Its RTL comparison rests on random cycles for 619 of
-35,325 points.
+of 30 and 18 of 20 with the same survivors as every release. Its RTL comparison proves the outputs, clocks, resets
+and 2,368 macro inputs, and 10,386 of 11,005 registers' next states; the other 619 points rest on 64 random runs of
+20,000 cycles with no difference: 512 bits of the lanes' ``column_held``, 55 of their ``block_held`` and 52 of
+``u_step.u_rate.penalty_held``, all datapath registers (``rtl/points.txt`` of the run's folder).
 
 The project's routed-layout check failed on setup, which no other check had shown:
 
