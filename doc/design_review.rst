@@ -612,8 +612,8 @@ reviewed before the first layout run by a reviewer who had only the requirements
        miss by 80 to 150 ps.
      - serious
      - No change to the floorplan. As in every release, the port budgets count from the mean clock arrival of the
-       registers, which the constraints give the port clock as its latency, and the port registers must stay
-       within 5% of the period of that mean. The specification's clocking of the derivative states this, and the
+       registers, against which the constraints set every port delay, and the port registers must stay within
+       5% of the period of that mean. The specification's clocking of the derivative states this, and the
        integration notes give the insertion delay for the chip's tree.
      - sign-off's port budgets and port register skew on the derivative
    * - TV-2

@@ -851,8 +851,8 @@ way, and its tree stays within the ring node. The skew is read as in the clockin
 
 The clock's insertion delay from the south pin is longer than in the wide die, since the pin is 86 um from the
 first row and the mode decision registers lie about 300 um of wire from it. As in every release, the port budgets
-count from the mean clock arrival of the registers, which the constraints give the port clock as its latency, and
-the port registers must stay within 5% of the period of that mean. The insertion delay is therefore not charged to
+count from the mean clock arrival of the registers, against which the constraints set every port delay, and the
+port registers must stay within 5% of the period of that mean. The insertion delay is therefore not charged to
 the port paths, and the integration notes give it for the chip's own tree.
 
 At FF a macro input needs 55 ps of hold (50 ps derated) and 8 ps of hold uncertainty. A mouth register's
@@ -929,6 +929,6 @@ The derivative runs the layout stages of release 1.4's base: the tree and routin
 5 ps of hold margin on the layout tool's estimates, then the post-route stages on the open extractor's parasitics
 with 5 ps of setup and 4 ps of hold margin (repair, hold cells on the missed ends alone, threshold swaps,
 downsizing, electrical limits and skew, and the last hold repair). A last stage then times the layout in the
-flow's own mode as well, in which ``scan_en`` and ``test_mode`` are free and no case analysis picks among the
-cells' conditional arcs, and sizes up the cells of the paths that miss there, since the routed-layout check reads
+flow's own mode as well, in which ``scan_en`` is free and only ``test_mode`` is held, so that fewer constants
+pick among the cells' conditional arcs, and sizes up the cells of the paths that miss there, since the routed-layout check reads
 that mode. On the layout of run R48 it resized one gate.

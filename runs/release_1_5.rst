@@ -102,8 +102,8 @@ The project's routed-layout check failed on setup, which no other check had show
 
    setup          FAIL  worst setup slack -0.3 ps
 
-It times the layout in the flow's own mode, with ``scan_en`` and ``test_mode`` free, and both corners in one
-session. The path from ``u_step.u_rate.difference_x_held[2]`` to ``component_rate_held[4]`` read -0.35 ps there
+It times the layout in the flow's own mode, with ``scan_en`` free and only ``test_mode`` held, and both corners in
+one session. The path from ``u_step.u_rate.difference_x_held[2]`` to ``component_rate_held[4]`` read -0.35 ps there
 and +11.3 ps in the functional mode at SS alone. Two AO21x1 gates on it read 36.8 and 37.2 ps there against 31.2
 and 31.3 ps, at the same load and input slew; the cell's Liberty times it through conditional arcs. Commit 50757bc
 adds a last post-route stage (``tall/flow_setup.tcl``) that adds the flow's mode to the stage's scenes and sizes up

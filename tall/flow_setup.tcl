@@ -1,8 +1,8 @@
 set stage flow
 source [file dirname [info script]]/../eco/recover_common.tcl
 
-# The routed-layout check times the layout in the flow's own mode, in which scan_en and test_mode are free and no
-# case analysis picks among the cells' conditional arcs. On the layout of commit 9aa5e76 two AO21 gates of the rate
+# The routed-layout check times the layout in the flow's own mode, in which scan_en is free and only test_mode is
+# held, so that fewer constants pick among the cells' conditional arcs. On the layout of commit 9aa5e76 two AO21 gates of the rate
 # logic read 5.6 ps slower each there than in the functional mode, at the same load and input slew, and one path
 # missed by 0.35 ps while the functional mode gave it +11.3 ps. The flow's mode joins the scenes of this stage, and
 # the cells of the paths that miss in it are sized up.
