@@ -563,9 +563,9 @@ word's hold and ``check_seed`` 0, and found them to agree. The rows below are th
 Review of release 1.5's plan
 ----------------------------
 
-The derivative for the tall slot has two sets of findings. The plan's own design review (rows TR-1 to TR-3) was
-made on the architecture's section on the derivative. The specification's section on the tall derivative was then
-reviewed before the first layout run by a reviewer who had only the requirements and that section (rows TV-n).
+The derivative for the tall slot has two sets of findings. The plan's first review (rows TR-1 to TR-3) was made on
+the plan's section on the derivative, before the specification's section was written. That section was then
+reviewed before the first layout run by a reviewer who had only the requirements and the section (rows TV-n).
 
 .. list-table::
    :header-rows: 1
