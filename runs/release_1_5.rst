@@ -1,4 +1,4 @@
-R45 to R50: release 1.5, the tall derivative
+R45 to R51: release 1.5, the tall derivative
 ============================================
 
 The derivative is release 1.4's function, release 1.3's sources with the ECO's patch, synthesized at 709 ps and
@@ -191,3 +191,12 @@ committed rows of run R49), and every hand-off view written and checked. The lay
 final DEF of R49. The order of ``make signoff``'s lists, with the derivative's list started once the grade's layout
 is built, was tried with a stand-in for make that only logs and sleeps: every list ran in its place, and a failed
 grade build made the whole target fail.
+
+R51: the release bars on the final layout, before the release run
+-----------------------------------------------------------------
+
+``signoff run signoff/epazote_ibc_tall.toml --release`` on the layout of R49 (``build/epazote_ibc_tall`` of
+commit 919f5d2, the same final DEF ee34342b), with its own output folder, gave SIGNOFF PASS with 29 checks passed
+(N/A: frozen, antenna, rebuilt, levels, faults) in 18 min 51 s, the record check included (54 of 54 items). It is a
+trial of the bars and not the release run, which starts from a clean checkout of the release commit with ``make
+signoff``.
