@@ -18,12 +18,16 @@ release   commit     content                                                    
 1.4 base  7ec234f    release 1.3's RTL implemented again at 645 ps with spare cells  ``epazote_ibc_spare.toml``  ``make GRADE=spare``
 1.4 ECO   7ec234f    metal-only ECO on the base, a ring bit that turns off release   ``epazote_ibc_metal.toml``  ``make ECO=3``
                      1.1's duplicate-seed drop
+1.5       65a5ed2    release 1.4's function in a tall outline of 186.30 x 298.08 um  ``epazote_ibc_tall.toml``   ``make GRADE=tall``
+                     at 709 ps, a new implementation from RTL
 ========  =========  ==============================================================  ==========================  ===================
 
 Release 1.4's release run (run R44) failed one step of ``make signoff``, the base's sign-off run, which started
 before release 1.1's DEF was built; commit 7c1a068 orders the build, and its own release run was not made. The
 base passed the release bars afterwards, and the ECO failed them on its open nets-rerouted goal, so release 1.4's
-ECO is not signed off.
+ECO is not signed off. Release 1.5's release run (run R52, commit 65a5ed2) keeps that order: ``make signoff``
+rebuilt all seven layouts byte for byte with every list passing, release 1.4's base list included, and the release
+bars passed on release 1.5 and on release 1.4's base. The README gives release 1.5 and its targets table.
 
 The design is one flat level, so the sign-off timing of the level is its flat timing and no separate flat analysis
 is kept. In every release the SRAM timing and power views are typical-only abstract models, so paths through the
@@ -294,8 +298,10 @@ sign-off run ends SIGNOFF OPEN: every check passes but the goal on the nets rout
 signoff`` rebuilt all six layouts byte for byte in 2 h 49 min and failed one step, the base's sign-off run, which
 started before release 1.1's DEF, its frozen start, was built; commit 7c1a068 orders the build, and its release
 run was not made. The base then passed the release bars (SIGNOFF PASS, 30 passed), and the ECO failed them on its
-open goal. CI on a clean clone of commit 7c1a068 passed in 31 min and rebuilt the layouts byte for byte. Release 1.5's
-release run, which makes ``make signoff`` of the corrected ordering run whole, gives release 1.4's outcome from it.
+open goal. CI on a clean clone of commit 7c1a068 passed in 31 min and rebuilt the layouts byte for byte. In release 1.5's
+release run (run R52, commit 65a5ed2), which ran ``make signoff`` of the corrected ordering whole, the base's list
+passed with its sign-off run (SIGNOFF PASS, 30 passed), the ECO's list passed with its sign-off run at SIGNOFF OPEN
+on the same goal, and the base passed the release bars again (SIGNOFF PASS, 30 passed, 1,176 s).
 
 =====================================  =============================================  ======================  ======================  ==========================
 target                                 limit or goal                                  base, R42               ECO, R43                check

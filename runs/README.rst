@@ -117,6 +117,9 @@ R50  make signoff's      89af489    +5.8    0       +4.3     -         0    11,7
      clone
 R51  release bars,       919f5d2    +5.8    0       +4.3     -         0    11,718    72,661  ``release_1_5.rst``
      tall, trial
+R52  make signoff of     65a5ed2    +5.8    0       +4.3     -         0    11,718    72,661  ``release_1_5.rst``
+     seven layouts,
+     release bars
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
@@ -135,6 +138,6 @@ The ECO's cells are those of its resynthesized patched RTL up to R41, and of its
 with the gate table applied) from R43. The base's and the ECO's floorplan pictures are the
 same (``layout_spare.png``).
 
-Runs R45 to R51 are release 1.5's, the tall derivative (``signoff/epazote_ibc_tall.toml``, rows
+Runs R45 to R52 are release 1.5's, the tall derivative (``signoff/epazote_ibc_tall.toml``, rows
 ``epazote_ibc_tall`` from run R49). R45's slack is the layout tool's estimate at placement, R47's the open
 extractor's after the post-route stages, and the others sign-off's.

@@ -1,4 +1,4 @@
-R45 to R51: release 1.5, the tall derivative
+R45 to R52: release 1.5, the tall derivative
 ============================================
 
 The derivative is release 1.4's function, release 1.3's sources with the ECO's patch, synthesized at 709 ps and
@@ -200,3 +200,52 @@ commit 919f5d2, the same final DEF ee34342b), with its own output folder, gave S
 (N/A: frozen, antenna, rebuilt, levels, faults) in 18 min 51 s, the record check included (54 of 54 items). It is a
 trial of the bars and not the release run, which starts from a clean checkout of the release commit with ``make
 signoff``.
+
+R52: the release run of commit 65a5ed2
+--------------------------------------
+
+From a clean clone of commit 65a5ed2, with an empty HOME, the tools and nothing else of the machine's and the build
+folder inside the clone, ``make signoff`` first and then ``signoff run signoff/epazote_ibc_tall.toml --release`` and
+``signoff run signoff/epazote_ibc_spare.toml --release`` on the layouts that it built, in that order. ``make
+signoff`` ran 9,066 s (2 h 31 min), under three and a half hours, and ended with exit 0::
+
+    SIGNOFF PASS epazote_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN epazote_ibc_metal (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: 14 passed, 0 failed        (releases 1.0 to 1.2; release 1.1's list 13 and release 1.2's 14 inside it)
+    signoff: 14 passed, 0 failed        (the 1.55 GHz grade)
+    signoff: 15 passed, 0 failed        (release 1.4's base, with the ECO's list of 15 inside it)
+    signoff: release 1.4 hand-off passed
+    signoff: 16 passed, 0 failed        (release 1.5)
+    signoff: release 1.5 hand-off passed
+
+The ECO's sign-off run ends SIGNOFF OPEN on its one pending goal, the nets routed again, as in run R43. The sign-off
+command ends that run with exit 0, so the ECO's list counts the step as passed, as in run R44; the ECO is not signed
+off. The ``SIGNOFF PARTIAL`` line of
+the ECO's list is its function-only run (``signoff run --only`` of five checks into its own folder). With the
+build ordered (commit 7c1a068), release 1.4's base passed its sign-off run inside ``make signoff``, which run R44
+had failed on the missing DEF of release 1.1. Every final DEF came out byte for byte as recorded::
+
+    e8fbacc0  build/epazote_ibc/6_final.def          release 1.0
+    9ea093e2  build/epazote_ibc_eco/6_final.def      release 1.1
+    f6bcfa52  build/epazote_ibc_power/6_final.def    release 1.2
+    439e6425  build/epazote_ibc_fast/6_final.def     release 1.3, the grade
+    3590eecc  build/epazote_ibc_spare/6_final.def    release 1.4's base
+    9e4aa024  build/epazote_ibc_metal/6_final.def    release 1.4's ECO
+    ee34342b  build/epazote_ibc_tall/6_final.def     release 1.5
+
+The release bars then ran on those layouts, each with the figures held to the recorded rows (runs R49 and R42)::
+
+    SIGNOFF PASS epazote_ibc_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (1,204 s)
+    SIGNOFF PASS epazote_ibc_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults     (1,176 s)
+
+The derivative's record check passed 54 of 54 items and the base's 36 of 36, with its frozen check (4 of 4 items)
+against release 1.1's DEF. The derivative's figures are R49's: setup +5.8 ps, hold +4.3 ps, power 160.17 mW, cell
+area 11,718 um2, 637.1 cycles per block and 2.21 million blocks per second on the sustained workload, 534.3 on the
+duplicate workload's schedule; its RTL comparison again rested 619 of 35,325 points on 20,000 random cycles. The
+whole release run took 11,447 s (3 h 11 min). Release 1.4's ECO was not run with the release bars again: run R44
+showed that they fail it on the same open goal, which no work since has changed.
