@@ -12,7 +12,8 @@ SDC := constraints/$(TOP).sdc
 # applied on top, through every stage of the flow from synthesis, in its own build folder and at a 645 ps period.
 # GRADE=spare builds release 1.4's base, the same sources implemented again with spare cells, and ECO=3 the
 # metal-only ECO on that base's final database. GRADE=tall builds release 1.5, release 1.4's function with the new
-# control bit in the RTL, at 709 ps in the second chip's tall outline, from synthesis with its own floorplan.
+# control bit in the RTL and transfer registers that no reset loads, at 709 ps in the second chip's tall outline,
+# from synthesis with its own floorplan.
 ECO ?= 0
 GRADE ?=
 RELEASE_BUILD := build/$(TOP)
@@ -27,7 +28,7 @@ SOURCE := $(BUILD)/src/
 CONFIG := $(TOP)_$(GRADE)
 DESIGN_JSON := $(GRADE:fast=grade)/design.json
 ifeq ($(GRADE),tall)
-PATCHES := eco/drop_duplicates.patch grade/fast.patch eco/keep_duplicates.patch
+PATCHES := eco/drop_duplicates.patch grade/fast.patch eco/keep_duplicates.patch tall/transfer_hold.patch
 SOURCE_GENERATORS := eco/gen_keep_cases.py
 else
 SDC := constraints/$(TOP)_fast.sdc
@@ -533,11 +534,6 @@ unit:
 function: $(if $(SOURCE),$(SOURCE).applied)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function_$(CONFIG)
 
-# the lock, design and testbench lists alone, where another level runs coverage and mutants on the same function
-.PHONY: bench-lists
-bench-lists: $(if $(SOURCE),$(SOURCE).applied)
-	signoff run signoff/$(CONFIG).toml --only lock,design,bench -j 8 --out build/signoff/bench_$(CONFIG)
-
 # Every step of a list runs, each gets a line, and the summary line counts them.
 define run_steps
 	@passed=0; failed=0; \
@@ -556,7 +552,7 @@ endef
 ifeq ($(GRADE),fast)
 CI_STEPS := function bench-assert gds check-floorplan check-route signoff-early equivalence xcheck
 else ifeq ($(GRADE),tall)
-CI_STEPS := bench-lists gds check-floorplan check-route signoff-early equivalence xcheck-netlist
+CI_STEPS := function bench-assert gds check-floorplan check-route signoff-early equivalence xcheck-netlist
 else ifeq ($(GRADE),spare)
 CI_STEPS := lock gds check-floorplan check-route signoff-early equivalence metal-ci
 else ifeq ($(ECO),3)
@@ -571,8 +567,7 @@ CI_STEPS := lock gds check-floorplan check-route hold-cells leakage equivalence
 endif
 # The releases' lists, release 1.4's layout lists, its function list and release 1.5's list run side by side, each
 # at its pinned thread count, and each writes its own log, which is shown when all have ended. The patched sources
-# are written first, since two lists read them. Release 1.5 has release 1.4's function, whose coverage and mutants
-# the ECO's function list runs, so its own list takes the lock, design and testbench lists alone.
+# are written first, since two lists read them.
 ifeq ($(ECO)$(GRADE),0)
 ci:
 	@mkdir -p build

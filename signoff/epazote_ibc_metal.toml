@@ -65,7 +65,7 @@ reason = "request and acknowledge of the four-phase configuration and status han
 [[crossing]]
 scheme = "qualified"
 from = ["*u_frame.config_data", "*u_core.status_data", "spare_c56_dff_2"]
-reason = "held from before the request rises until the acknowledge returns, and captured on the synchronized request; bit 38 of the configuration word, u_frame.config_data[38] of the RTL, is the spare flop that the ECO took for it (reports/metal_gates.rpt of the ECO's build)"
+reason = "held from before the request rises until the acknowledge returns, and captured on the synchronized request, except across a core reset: this release loads the status word at every edge of a core reset, so a capture at its start can take a word that changed within the last core cycle (release history); bit 38 of the configuration word, u_frame.config_data[38] of the RTL, is the spare flop that the ECO took for it (reports/metal_gates.rpt of the ECO's build)"
 
 # Goals of the ECO, set before its first run: no cell added, removed, moved or resized, at most 60 nets routed
 # again (the plan's 24 gates and 8 flops give about 50), and release 1.3's power, cell area and duplicate schedule

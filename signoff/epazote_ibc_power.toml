@@ -102,7 +102,7 @@ reason = "request and acknowledge of the four-phase configuration and status han
 [[crossing]]
 scheme = "qualified"
 from = ["*u_frame.config_data", "*u_core.status_data"]
-reason = "held from before the request rises until the acknowledge returns, and captured on the synchronized request"
+reason = "held from before the request rises until the acknowledge returns, and captured on the synchronized request, except across a core reset: this release loads the status word at every edge of a core reset, so a capture at its start can take a word that changed within the last core cycle (release history)"
 
 # Throughput of the duplicate workload on the slot schedule's own time base, as in release 1.1: the RTL and the
 # cases are the same.

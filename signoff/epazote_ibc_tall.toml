@@ -55,7 +55,7 @@ reason = "request and acknowledge of the four-phase configuration and status han
 [[crossing]]
 scheme = "qualified"
 from = ["*u_frame.config_data", "*u_core.status_data"]
-reason = "held from before the request rises until the acknowledge returns, and captured on the synchronized request"
+reason = "held from before the request rises until the acknowledge returns, since the sender loads it only out of reset and while its request and synchronized acknowledge are low, and captured on the synchronized request"
 
 # Goals of the derivative, set before its first layout run and derived in the specification's section on it from
 # releases 1.2 and 1.4's base. Its hold cells (at most 1,755) and SLVT share (at most 10%) are held by make
