@@ -47,9 +47,12 @@ Handshakes
 The seed and source links transfer a word at every rising ``clk`` edge at which valid and ready are both high. The
 sender must hold valid and data until the transfer. ``seed_ready`` and ``src_ready`` are flop outputs and never
 depend on the same cycle's valid. ``seed_ready`` is low while the core is in reset, until the core has a
-configuration set, and while the block table is full. ``src_ready`` is low while the core is in reset, while the
-next block's header has not been taken, while the buffer has too few free words for that block, and in the cycle
-after each transfer.
+configuration set, and while the block table is full. It rises at the edge at which a result enters the result
+queue and frees a table entry. ``src_ready`` is low while the core is in reset, until the second edge after the next
+block's header has been taken, while the buffer has too few free words for that block, until the edge after the
+release that frees them, and in the cycle after each transfer. A block's first source transfer is therefore taken at
+the third edge after its header transfer at the earliest, and a transfer into freed words at the second edge after
+their release.
 
 The reconstruction link has no ready. A write is performed one cycle after its transfer.
 
@@ -88,7 +91,7 @@ address  register        access  reset       bits
 =======  ==============  ======  ==========  =======================================================================
 0x00     CONTROL         RW      0           W: 0 commit, 1 clear counters with the commit. R: 0 committed set valid
 0x01     LAMBDA          RW      0x0040      15:0 rate weight, staged
-0x02     STEP_LIMIT      RW      0x0008      3:0 steps per seed, staged
+0x02     STEP_LIMIT      RW      0x0008      3:0 steps per seed, 16 KEEP_DUPLICATES, both staged
 0x03     TILE_SIZE       RW      0x02000040  6:0 tile width, 25:16 tile height, both in 8-pixel units, staged
 0x04     MAX_TURNAROUND  R       0           7:0 longest step turnaround in cycles, held at 255
 0x05     LANE_BUSY       R       0           31:0 non-stall cycles with a row in the lane input registers
@@ -118,8 +121,13 @@ reconstruction write during a core reset            Ignored. Its area stays unma
 reconstruction write to an area in use by a block   Allowed, and the block uses whatever the banks hold when its
                                                     rows are read. Integration must not start superblock row
                                                     N + 1 while a block of row N is in the unit.
-two seeds with the same vector                      Both are refined and end equal. The lower seed index is
-                                                    reported.
+seeds of one block with the same vector             With the block's KEEP_DUPLICATES at 0, every seed but the
+                                                    lowest index among them is dropped at intake and takes no
+                                                    slot and no lane pass. With it at 1, every seed is refined.
+                                                    The result is that of the lowest index either way.
+                                                    LANE_BUSY and WORK_CYCLES count only the work of the seeds
+                                                    that are refined, so they and the block's cycles differ.
+equal vectors in seeds of two different blocks      Both are refined.
 two candidates of one seed with equal cost          The center wins over a neighbor, and the lower neighbor index
                                                     wins among neighbors.
 two seeds of a block with equal final cost          The lower seed index wins.

@@ -98,10 +98,23 @@ seeds 0   [15:0]   seed 0 ``dx``; [31:16] seed 0 ``dy``; [47:32] seed 1 ``dx``; 
 seeds 1   [15:0]   seed 2 ``dx``; [31:16] seed 2 ``dy``; [47:32] seed 3 ``dx``; [63:48] seed 3 ``dy``
 ========  =======  ==================================================================================
 
-Seeds at or beyond the seed count are absent. ``seed_ready`` is low while the core is in reset and until the core
-holds a configuration set. A header also waits while the block table holds four blocks, but the two seed transfers
+Seeds at or beyond the seed count are absent. A seed below the seed count whose 32-bit vector field equals that of
+a lower-index seed of the same block is a duplicate. Of equal vectors only the lowest index is therefore refined.
+A duplicate is dropped at intake and is handled from then on like an illegal seed: it takes no slot and no lane
+pass, and it never waits for ``rec_ptr``. Seeds of different blocks are never compared. While the window rows
+that a block reads do not change during the block, a duplicate would have ended exactly as its lower-index
+equal, which wins the tie, so the result is the same as if every seed were refined. A reconstruction write to
+those rows while the block is in the unit (see Reconstruction link) can make two equal seeds end differently,
+and the result is then that of the lower index. ``seed_ready`` is low while the core is in reset and until the
+core holds a configuration set. A header also waits while the block table holds four blocks, but the two seed transfers
 of a taken header are never refused. A block leaves the table when its result enters the result queue. The
 configuration in force when the header transfer is taken (LAMBDA, STEP_LIMIT, TILE_SIZE) applies to the whole block.
+
+The intake checks the seeds of the blocks in block order through a single check, one seed an edge and four edges a
+block whatever its seed count. The check of a block starts at the second edge after its last seed transfer, or four
+edges after the check of the block ahead of it started if that is later. The block is checked, and visible to the
+step control, from the seventh edge after its check starts, which is the ninth edge after its last seed transfer
+when the check does not wait.
 
 A block is sent only when ``rec_ptr`` has reached at least the index of the block's own superblock minus four.
 Every candidate then waits only on superblocks whose blocks have left the unit, so a readiness stall always ends.
@@ -116,8 +129,12 @@ eight-pixel half lies in bits ``8i+7:8i``. The source buffer is a circular store
 block takes 8 words (8x8) or 32 words (16x16) in block order, and transfer ``t`` fills the block's words ``2t`` and
 ``2t + 1``. The buffer takes a block's transfers once the block's header has been taken and its words are free, and
 frees them when the block leaves the table. It therefore holds up to four 8x8 blocks or two 16x16 blocks.
-``src_ready`` may be low in any cycle. The link carries no block marker, so both senders restart at the same block
-after a core reset (see Resets).
+``src_ready`` rises at the second edge after the header transfer of the block, so the block's first source transfer
+is taken at the third edge after its header at the earliest. Where the block waits for words, ``src_ready`` rises at
+the edge after the release that frees them, and the first transfer into them is taken at the second edge after the
+release at the earliest. The two words of a transfer are written at successive edges, so a block is loaded from the
+second edge after its last source transfer. ``src_ready`` may be low in any cycle. The link carries no block marker,
+so both senders restart at the same block after a core reset (see Resets).
 
 Reconstruction link
 -------------------
@@ -159,10 +176,15 @@ gives the seed's own cost.
 Result of a block
 -----------------
 
-The block's result is the ended seed with the lowest cost, and the lowest seed index among equal costs. Two seeds
-with the same vector are both refined and give the same result. A block with no legal seed, or whose seeds were
-all dropped, gives a result without a vector, and its source rows are still taken in and released. Results leave
-in block order.
+The block's result is the ended seed with the lowest cost, and the lowest seed index among equal costs. Of two
+seeds with the same vector only the lower index is refined (see Seed link). A block with no legal seed, or whose
+seeds were all dropped, gives a result without a vector, and its source rows are still taken in and released.
+Results leave in block order.
+
+A block's result enters the result queue at the second edge after the end of its last seed is decided. A block
+without a refined seed has its result enter the queue no sooner than the edge at which it is checked and the third
+edge after its last source transfer. Results enter the queue in block order, at most one an edge, and ``md_valid``
+rises no sooner than the edge after a result enters the queue.
 
 =======  ==============================================
 bits     field of ``md_data``
@@ -187,11 +209,17 @@ of an 8x8 block, or one quadrant of either for a 16x16 block. At 8 lanes, lane `
 4 lanes a step is two passes, the first over neighbors 0 to 3 and the second over 4 to 7. A 16x16 pass is four
 quadrant units in quadrant order, and at 4 lanes the first pass's four quadrants come before the second pass's.
 
-Time is divided into frames of three slots of eight cycles. Each slot carries at most one started seed and issues
-only that seed's units, so a seed's next unit always starts 24 cycles after its previous one. A free slot takes the
-next waiting legal seed, in block order and then seed order, at the slot's start, if the seed's block has its source
-rows in the buffer. A seed leaves its slot when it ends. Because every slot belongs to one seed, a seed that joins
-never delays another seed's next step.
+Time is divided into frames of three slots of eight cycles. A slot starts at the edge at which the window macros
+capture the address of its first row. Each slot carries at most one started seed and issues only that seed's units,
+so a seed's next unit always starts 24 cycles after its previous one. The step control chooses the seed of a free
+slot at the sixth edge before the slot starts. It takes the next waiting legal seed, in block order and then seed
+order, if the seed's block is checked (see Seed link) and loaded (see Source link) at that edge. A slot therefore
+starts no sooner than 9 edges after the last source transfer and 15 edges after the last seed transfer of the block
+whose seed it takes. A seed leaves its slot when it ends, and the slot can take the next seed at the same edge.
+Because every slot belongs to one seed, a seed that joins never delays another seed's next step.
+
+A seed that is dropped at its center pass because it touches an unmarked area holds its slot until the edge before
+its first address is due. The slot then issues nothing and stays empty for that frame.
 
 A center pass is read with its origin moved by (+1,+1), so that the pick of neighbor 0 lands on the seed and the
 other lanes are masked.
@@ -205,7 +233,9 @@ edges, stall edges excluded, from the edge that loads the last row of a step (th
 the lane input registers to the edge at which the window macros capture the first address of that seed's next step.
 A center pass counts as a step here. With the slot schedule it is exactly 14 whenever a seed goes on, and it must
 never exceed 14. The loop from the lane input registers to the next address therefore holds at most 13 register
-stages. The ring register MAX_TURNAROUND holds the longest value seen.
+stages. The end of a seed is decided at the eighth edge after the last row of its last step is loaded into the lane
+input registers, which is the edge at which its slot chooses its next seed. The ring register MAX_TURNAROUND holds
+the longest value seen.
 
 Stall
 -----
@@ -307,6 +337,22 @@ MAX_TURNAROUND holds its 8-bit maximum.
 
 The counters LANE_BUSY and WORK_CYCLES leave stall cycles out, and the lane occupancy of a run is LANE_BUSY over
 WORK_CYCLES.
+
+Verification of KEEP_DUPLICATES
+-------------------------------
+
+A result does not show the bit, since a refined duplicate ends where its lower-index equal ends. The testbench
+therefore judges the bit by the unit rows that LANE_BUSY counts for each block and by the cycle of each block's last
+result, in its own run ``keep_duplicates``. With the bit committed, a block with duplicate seeds must take exactly the
+cycles, lane rows and WORK_CYCLES of the same block in which each duplicate is replaced by a distinct seed with the
+same number of steps, and the duplicates workload must take the cycles of release 1.0's RTL on the same inputs.
+Written alone, the bit reads back at once and changes nothing in the core until a commit.
+
+A commit passes to the core within a bounded time. Every header taken before the cycle in which the commit's data
+word is offered on the ring keeps the old set, every header taken 10 ``ring_clk`` cycles or more after it has the new
+one, and the blocks between switch once, in block order. The bound holds the worst case seen, 7.8 ``ring_clk``
+cycles from that cycle to the core's capture over 1,160 commits at periods of 600 to 800 ps, with two cycles to
+spare.
 
 Scan
 ----

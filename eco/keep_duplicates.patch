@@ -1,58 +1,3 @@
-diff -ruN -x keep_duplicates.hex a2/doc/interface.rst b2/doc/interface.rst
---- a2/doc/interface.rst
-+++ b2/doc/interface.rst
-@@ -91,7 +91,7 @@
- =======  ==============  ======  ==========  =======================================================================
- 0x00     CONTROL         RW      0           W: 0 commit, 1 clear counters with the commit. R: 0 committed set valid
- 0x01     LAMBDA          RW      0x0040      15:0 rate weight, staged
--0x02     STEP_LIMIT      RW      0x0008      3:0 steps per seed, staged
-+0x02     STEP_LIMIT      RW      0x0008      3:0 steps per seed, 16 KEEP_DUPLICATES, both staged
- 0x03     TILE_SIZE       RW      0x02000040  6:0 tile width, 25:16 tile height, both in 8-pixel units, staged
- 0x04     MAX_TURNAROUND  R       0           7:0 longest step turnaround in cycles, held at 255
- 0x05     LANE_BUSY       R       0           31:0 non-stall cycles with a row in the lane input registers
-@@ -121,10 +121,12 @@
- reconstruction write to an area in use by a block   Allowed, and the block uses whatever the banks hold when its
-                                                     rows are read. Integration must not start superblock row
-                                                     N + 1 while a block of row N is in the unit.
--seeds of one block with the same vector             Every seed but the lowest index among them is dropped at
--                                                    intake and takes no slot and no lane pass. The result is
--                                                    that of the lowest index. LANE_BUSY and WORK_CYCLES count
--                                                    only the work of the seeds that are refined.
-+seeds of one block with the same vector             With the block's KEEP_DUPLICATES at 0, every seed but the
-+                                                    lowest index among them is dropped at intake and takes no
-+                                                    slot and no lane pass. With it at 1, every seed is refined.
-+                                                    The result is that of the lowest index either way.
-+                                                    LANE_BUSY and WORK_CYCLES count only the work of the seeds
-+                                                    that are refined, so they and the block's cycles differ.
- equal vectors in seeds of two different blocks      Both are refined.
- two candidates of one seed with equal cost          The center wins over a neighbor, and the lower neighbor index
-                                                     wins among neighbors.
-diff -ruN -x keep_duplicates.hex a2/doc/specification.rst b2/doc/specification.rst
---- a2/doc/specification.rst
-+++ b2/doc/specification.rst
-@@ -338,6 +338,22 @@
- The counters LANE_BUSY and WORK_CYCLES leave stall cycles out, and the lane occupancy of a run is LANE_BUSY over
- WORK_CYCLES.
- 
-+Verification of KEEP_DUPLICATES
-+-------------------------------
-+
-+A result does not show the bit, since a refined duplicate ends where its lower-index equal ends. The testbench
-+therefore judges the bit by the unit rows that LANE_BUSY counts for each block and by the cycle of each block's last
-+result, in its own run ``keep_duplicates``. With the bit committed, a block with duplicate seeds must take exactly the
-+cycles, lane rows and WORK_CYCLES of the same block in which each duplicate is replaced by a distinct seed with the
-+same number of steps, and the duplicates workload must take the cycles of release 1.0's RTL on the same inputs.
-+Written alone, the bit reads back at once and changes nothing in the core until a commit.
-+
-+A commit passes to the core within a bounded time. Every header taken before the cycle in which the commit's data
-+word is offered on the ring keeps the old set, every header taken 10 ``ring_clk`` cycles or more after it has the new
-+one, and the blocks between switch once, in block order. The bound holds the worst case seen, 7.8 ``ring_clk``
-+cycles from that cycle to the core's capture over 1,160 commits at periods of 600 to 800 ps, with two cycles to
-+spare.
-+
- Scan
- ----
- 
 diff -ruN -x keep_duplicates.hex a2/model/ibc_model.py b2/model/ibc_model.py
 --- a2/model/ibc_model.py
 +++ b2/model/ibc_model.py
