@@ -140,10 +140,11 @@ The resets need no order and no overlap. After power-up:
 #. Start both clocks and hold both resets low for at least their minimum lengths.
 #. Release the resets in either order.
 #. Write LAMBDA, STEP_LIMIT and TILE_SIZE over the ring, then write CONTROL with bit 0 set to commit them.
-#. The ring node passes the committed set to the core within a few ``ring_clk`` cycles. CORE_STATUS bit 0 then
-   reads 1 and ``seed_ready`` can rise.
+#. The core holds the committed set within 10 ``ring_clk`` cycles of the cycle in which the commit's data word is
+   offered on the ring. CORE_STATUS bit 0 then reads 1 and ``seed_ready`` can rise.
 
-After a core reset alone, the ring node passes its committed set again with no software action. After a ring reset
+After a core reset alone, the ring node passes its committed set again with no software action, and the core holds
+it within five ``ring_clk`` cycles after its synchronized reset rises. After a ring reset
 alone, the core keeps its set and keeps working, and software must write and commit the whole set again. In test
 mode the resets come from the pins without synchronization. The cycle-by-cycle behavior is in `the interface
 reference, section Resets <interface.rst#resets>`__.
@@ -171,8 +172,11 @@ The block relies on these rules, which are stated in the specification and are n
 * The seed sender sends a block only once ``rec_ptr`` has reached at least the index of the block's superblock
   minus four. A block further ahead can stall the unit for good. The testbench covers blocks sent at the lowest
   ``rec_ptr`` that the rule allows, and no test breaks the rule.
-* The reconstruction writes the top-left word of each superblock first, and does not start superblock row N + 1
-  while a block of row N is still in the unit.
+* The reconstruction writes the top-left word of each superblock first. The reconstruction must not start
+  superblock row N + 1 while a block of row N is in the unit or still to be sent, which after a core reset includes
+  the blocks that the senders send again.
+* ``rec_ptr`` restarts from 0 for a new tile only once every block of the previous tile has left the unit, and the
+  send rule counts the new tile.
 * After a core reset, the seed and source senders both restart at the first block whose result had not been taken
   on the mode decision link, because neither link marks the start of a block.
 * ``scan_en`` and ``test_mode`` are held low in functional operation.

@@ -47,12 +47,12 @@ Handshakes
 The seed and source links transfer a word at every rising ``clk`` edge at which valid and ready are both high. The
 sender must hold valid and data until the transfer. ``seed_ready`` and ``src_ready`` are flop outputs and never
 depend on the same cycle's valid. ``seed_ready`` is low while the core is in reset, until the core has a
-configuration set, and while the block table is full. It rises at the edge at which a result enters the result
-queue and frees a table entry. ``src_ready`` is low while the core is in reset, until the second edge after the next
-block's header has been taken, while the buffer has too few free words for that block, until the edge after the
-release that frees them, and in the cycle after each transfer. A block's first source transfer is therefore taken at
-the third edge after its header transfer at the earliest, and a transfer into freed words at the second edge after
-their release.
+configuration set, and while a header would find the block table full, and high in every other cycle. It rises at
+the edge at which a result enters the result queue and frees a table entry. ``src_ready`` is low while the core is
+in reset, until the second edge after the next block's header has been taken, while the buffer has too few free
+words for that block, until the edge after the release that frees them, and in the cycle after each transfer. A
+block's first source transfer is therefore taken at the third edge after its header transfer at the earliest, and a
+transfer into freed words at the second edge after their release.
 
 The reconstruction link has no ready. A write is performed one cycle after its transfer.
 
@@ -80,8 +80,11 @@ Each reset holds its domain in reset for at least two edges. The core reset's 64
 Each crossing recovers from a reset of either side in any cycle of a transfer, so the resets need no order and no
 overlap. After a core reset the seed and source senders
 restart at the first block whose result had not been taken, and ``seed_ready`` stays low until the ring
-node has passed a committed configuration set. The ring node passes its committed set within a few ``ring_clk`` cycles
-when it holds one. After a ring reset software writes LAMBDA, STEP_LIMIT and TILE_SIZE and commits them.
+node has passed a committed configuration set. When the ring node holds one, the core holds it within five
+``ring_clk`` cycles after the core's synchronized reset rises. After a ring reset software writes LAMBDA, STEP_LIMIT
+and TILE_SIZE and commits them. A commit that a ring reset follows within 10 ``ring_clk`` cycles may or may not
+reach the core, and its clear with it. These cycle bounds and the reset lengths hold for ``clk`` periods of 600 to
+800 ps and a ``ring_clk`` period of 10 ns.
 
 Ring registers
 --------------
@@ -102,8 +105,11 @@ address  register        access  reset       bits
 =======  ==============  ======  ==========  =======================================================================
 
 Bits not listed read as zero and ignore writes, as do addresses not listed. Registers 0x04 to 0x09 are read from the
-last complete status snapshot of the core, which is renewed every few ``ring_clk`` cycles. They are zero after a
-ring reset until the first snapshot arrives, and they restart from zero after a core reset or a clear.
+last complete status snapshot of the core, which is renewed at least every six ``ring_clk`` cycles. They are zero
+after a ring reset until the first snapshot arrives. During a core reset they keep the last snapshot taken before
+it, and they restart from zero within four ``ring_clk`` cycles after it ends, and after a clear. A block is in the
+unit, for WORK_CYCLES, from the edge at which it is checked to the edge at which its result enters the queue, both
+included.
 
 Requests that meet
 ------------------
@@ -119,8 +125,10 @@ uses
 reconstruction write during a core reset            Ignored. Its area stays unmarked until its top-left word is
                                                     written again after the reset.
 reconstruction write to an area in use by a block   Allowed, and the block uses whatever the banks hold when its
-                                                    rows are read. Integration must not start superblock row
-                                                    N + 1 while a block of row N is in the unit.
+                                                    rows are read. The reconstruction must not start superblock
+                                                    row N + 1 while a block of row N is in the unit or still to
+                                                    be sent, which after a core reset includes the blocks that
+                                                    the senders send again.
 seeds of one block with the same vector             With the block's KEEP_DUPLICATES at 0, every seed but the
                                                     lowest index among them is dropped at intake and takes no
                                                     slot and no lane pass. With it at 1, every seed is refined.

@@ -29,6 +29,20 @@ ECO is not signed off. Release 1.5's release run (run R52, commit 65a5ed2) keeps
 rebuilt all seven layouts byte for byte with every list passing, release 1.4's base list included, and the release
 bars passed on release 1.5 and on release 1.4's base. The README gives release 1.5 and its targets table.
 
+The specification and the interface reference describe release 1.5. The earlier releases that the repository
+still builds differ from them as follows:
+
+- Releases 1.0 to 1.4 load the core's status word at every edge of a core reset, so the ring node can capture a
+  word that changed within the last core cycle when a core reset asserts while a status request is passing its
+  synchronizer, and registers 0x04 to 0x09 can read zeros during a core reset. Their ring node's configuration
+  word can also be loaded at the first edge of a ring reset, which no capture follows. Release 1.5 loads neither
+  word in reset.
+- Release 1.0 refines every seed, a seed that repeats a lower seed's vector included, and the lower index is
+  reported. The intake, source and schedule latencies in the specification were stated with release 1.1's change
+  to the intake, and release 1.0's were not measured against them.
+- Releases 1.0 to 1.3 have no KEEP_DUPLICATES bit: STEP_LIMIT holds bits 3:0 alone, and releases 1.1 to 1.3 drop
+  every duplicate seed.
+
 The design is one flat level, so the sign-off timing of the level is its flat timing and no separate flat analysis
 is kept. In every release the SRAM timing and power views are typical-only abstract models, so paths through the
 macros, the macro power and the static drop are estimates.

@@ -63,10 +63,12 @@ gradient of five). Rules 3 and 4 are evaluated with signed arithmetic. A candida
 Readiness of a candidate
 ------------------------
 
-``rec_ptr`` counts the superblocks of the tile whose reconstruction is complete, in raster order, modulo 256. The
-index of the superblock ``(r, c)`` is ``(r * W + c) mod 256``. A legal candidate is ready when its bottom-right
-superblock ``(sr, sc)`` has an index ``i`` with ``(rec_ptr - i - 1) mod 256 < 128``. A candidate that is legal but
-not ready stalls the block (see Stall) until ``rec_ptr`` moves. It is never dropped for this reason.
+``rec_ptr`` counts the superblocks of the tile whose reconstruction is complete, in raster order, modulo 256.
+``rec_ptr`` restarts from 0 for a new tile only once every block of the previous tile has left the unit, and the
+send rule counts the new tile. The index of the superblock ``(r, c)`` is ``(r * W + c) mod 256``. A legal candidate
+is ready when its bottom-right superblock ``(sr, sc)`` has an index ``i`` with ``(rec_ptr - i - 1) mod 256 < 128``.
+A candidate that is legal but not ready stalls the block (see Stall) until ``rec_ptr`` moves. It is never dropped
+for this reason.
 
 Written-area map
 ----------------
@@ -147,8 +149,9 @@ Word ``{y[6:0], w[4:0]}`` lies in bank ``{w[0], y[2:0]}`` at bank address ``{y[6
 one unit row takes words ``w`` and ``w + 1`` of three consecutive rows, which lie in six different banks.
 
 The window holds two superblock rows: a pixel ``(x, y)`` with ``y[6]`` equal lies in the same window row. The
-reconstruction must not start superblock row ``N + 1`` while a block of row ``N`` is still in the unit, since that
-row overwrites row ``N - 1``.
+reconstruction must not start superblock row ``N + 1`` while a block of row ``N`` is in the unit or still to be
+sent, which after a core reset includes the blocks that the senders send again, since that row overwrites row
+``N - 1``.
 
 SATD and cost
 -------------
@@ -182,9 +185,11 @@ seeds were all dropped, gives a result without a vector, and its source rows are
 Results leave in block order.
 
 A block's result enters the result queue at the second edge after the end of its last seed is decided. A block
-without a refined seed has its result enter the queue no sooner than the edge at which it is checked and the third
-edge after its last source transfer. Results enter the queue in block order, at most one an edge, and ``md_valid``
-rises no sooner than the edge after a result enters the queue.
+without a refined seed has its result enter the queue at the first non-stall edge that is no sooner than the edge at
+which it is checked, the third edge after its last source transfer and the edge after the entry of the block ahead
+of it. Results enter the queue in block order, at most one an edge. ``md_valid`` is high in every cycle in which the
+queue holds a result, except the cycle after each transfer, so it rises at the edge at which a result enters an
+empty queue.
 
 =======  ==============================================
 bits     field of ``md_data``
@@ -197,7 +202,8 @@ bits     field of ``md_data``
 [63:58]  tag, as in the header
 =======  ==============================================
 
-A result is taken when ``md_valid`` and ``md_ready`` are both high at a clock edge. ``md_ready`` is registered
+A result is taken when ``md_valid`` and ``md_ready`` are both high at a clock edge. A taken result leaves the
+queue, and its count, at the edge after its transfer. ``md_ready`` is registered
 beside its pin, so ``md_valid`` falls for at least one cycle after each transfer and a result leaves at most every
 second cycle. ``md_valid`` and ``md_data`` stay unchanged while a result waits.
 
@@ -210,16 +216,18 @@ of an 8x8 block, or one quadrant of either for a 16x16 block. At 8 lanes, lane `
 quadrant units in quadrant order, and at 4 lanes the first pass's four quadrants come before the second pass's.
 
 Time is divided into frames of three slots of eight cycles. A slot starts at the edge at which the window macros
-capture the address of its first row. Each slot carries at most one started seed and issues only that seed's units,
-so a seed's next unit always starts 24 cycles after its previous one. The step control chooses the seed of a free
-slot at the sixth edge before the slot starts. It takes the next waiting legal seed, in block order and then seed
-order, if the seed's block is checked (see Seed link) and loaded (see Source link) at that edge. A slot therefore
-starts no sooner than 9 edges after the last source transfer and 15 edges after the last seed transfer of the block
-whose seed it takes. A seed leaves its slot when it ends, and the slot can take the next seed at the same edge.
-Because every slot belongs to one seed, a seed that joins never delays another seed's next step.
+capture the address of its first row. The frames start at the first edge after the core's synchronized reset rises,
+so a slot starts at that edge and at every eighth non-stall edge after it. Each slot carries at most one started
+seed and issues only that seed's units, so a seed's next unit always starts 24 cycles after its previous one. The
+step control chooses the seed of a free slot at the sixth edge before the slot starts. It takes the next waiting
+legal seed, in block order and then seed order, if the seed's block is checked (see Seed link) and loaded (see
+Source link) at that edge. A slot therefore starts no sooner than 9 edges after the last source transfer and 15
+edges after the last seed transfer of the block whose seed it takes. A seed leaves its slot when it ends, and the
+slot can take the next seed at the same edge. Because every slot belongs to one seed, a seed that joins never delays
+another seed's next step.
 
 A seed that is dropped at its center pass because it touches an unmarked area holds its slot until the edge before
-its first address is due. The slot then issues nothing and stays empty for that frame.
+its first address is due, at which it ends. The slot then issues nothing and stays empty for that frame.
 
 A center pass is read with its origin moved by (+1,+1), so that the pick of neighbor 0 lands on the seed and the
 other lanes are masked.
@@ -242,7 +250,8 @@ Stall
 
 A stall has three causes, each registered:
 
-#. a unit that is about to issue has a legal candidate that is not ready;
+#. a unit whose first address is four edges away has a legal candidate that is not ready with ``rec_ptr`` as
+   sampled at this edge; the test is repeated at every held edge;
 #. a reconstruction write goes to one of the banks that the window reads at that edge (the write is performed, and
    that read is lost);
 #. the result queue holds three of its four entries (one short of full, to leave room for a result pushed on the
@@ -290,20 +299,21 @@ the rest of a frame cut by the reset is ignored. The core keeps its configuratio
 working. Software must write and commit the whole set again.
 
 Both resets together behave as each alone. The configuration and status crossings recover from a reset of either
-side at any point of a transfer, without a torn value, because each side drops its half of the handshake in reset
-and the data registers of a transfer are never reset.
+side at any point of a transfer, without a torn value, because each side drops its half of the handshake in reset,
+loads its data register of a transfer only out of reset, and never resets it.
 
 Configuration and status crossings
 ----------------------------------
 
 The ring node keeps staged values of LAMBDA, STEP_LIMIT and TILE_SIZE, written by ring frames, and a committed set,
 copied from the staged values by a write of CONTROL with the commit bit. The committed set is valid from the first
-commit after a ring reset. While it is valid the ring node transfers it to the core again and again with a four-phase
-request and acknowledge, each crossing through a two-flop synchronizer, and the core applies every set it receives.
-Each transfer has its own data register, loaded from the committed set only while the request and the synchronized
-acknowledge are both low, and held while the request is high. A partly programmed set therefore never reaches the
-core. A commit with the clear bit marks a clear pending. The next transfer carries it, the mark is removed when that
-transfer is acknowledged, and the core clears its counters when it applies a set that carries a clear.
+commit after a ring reset. While it is valid the ring node transfers it to the core again and again with a
+four-phase request and acknowledge, each crossing through a two-flop synchronizer, and the core applies every set it
+receives. Each transfer has its own data register, loaded from the committed set only out of reset and while the
+request and the synchronized acknowledge are both low, and held while the request is high. A partly programmed set
+therefore never reaches the core. A commit with the clear bit marks a clear pending. The next transfer carries it,
+the mark is removed when that transfer is acknowledged, and the core clears its counters when it applies a set that
+carries a clear.
 
 The core likewise transfers a snapshot of its counters to the ring node again and again. A ring read of a counter
 returns it from the last complete snapshot, so it is never torn. Two counters read in two frames may come from
@@ -327,11 +337,11 @@ bits     header field
 [31:24]  hop count
 =======  ========================================================================
 
-The node sends every frame on, one ``ring_clk`` cycle later, on ``ring_out_valid`` and ``ring_out_data``. A
-request with a hop count other than zero leaves with the count decreased by one. A request with a hop count of zero
-is for this node: it leaves as the matching response with a hop count of zero, carrying the register value
-(read) or the written word (write), and a write is performed when its data word arrives. A header that is not
-followed at once by its data word performs nothing. Responses pass unchanged. The node has no backpressure. The
+The node sends every frame on, one ``ring_clk`` cycle later, on ``ring_out_valid`` and ``ring_out_data``. A request
+with a hop count other than zero leaves with the count decreased by one. A request with a hop count of zero is for
+this node: it leaves as the matching response with a hop count of zero, carrying the register value (read) or the
+write request's data word as received (write), and a write is performed when its data word arrives. A header that is
+not followed at once by its data word performs nothing. Responses pass unchanged. The node has no backpressure. The
 registers are listed in the interface reference. Writes to read-only registers are ignored, counters wrap, and
 MAX_TURNAROUND holds its 8-bit maximum.
 
