@@ -1,6 +1,8 @@
-# every testbench run of design.json in the simulator, with the RTL assertions on, from random start states
+# every testbench run of design.json in the simulator, with the RTL assertions on, from random start states;
+# BENCH_RUNS keeps the runs of those test names alone
 BENCH_DIR := $(BUILD)/bench_assert
 BENCH_SEEDS ?= 1 2 3
+BENCH_RUNS ?=
 
 .PHONY: bench-assert
 bench-assert: $(DESIGN_JSON) $(if $(SOURCE),$(SOURCE).applied)
@@ -8,8 +10,11 @@ bench-assert: $(DESIGN_JSON) $(if $(SOURCE),$(SOURCE).applied)
 	@mkdir -p $(BENCH_DIR)
 	@python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 		> $(BENCH_DIR)/files.f
-	@python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["bench"]["plusargs"]))' \
-		> $(BENCH_DIR)/runs.txt
+	@python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); keep = sys.argv[1:]; \
+		runs = [p for p in d["bench"]["plusargs"] if not keep or p.split()[0] in ["+test=" + k for k in keep]]; \
+		print("\n".join(runs)) if runs else None' \
+		$(BENCH_RUNS) > $(BENCH_DIR)/runs.txt
+	@test -s $(BENCH_DIR)/runs.txt || { echo "bench-assert: no run of $(DESIGN_JSON) is named $(BENCH_RUNS)"; exit 1; }
 	@period=$$(python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])'); \
 	status=0; \
 	while read -r plusargs; do \
