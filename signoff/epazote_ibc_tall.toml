@@ -57,6 +57,15 @@ scheme = "qualified"
 from = ["*u_frame.config_data", "*u_core.status_data"]
 reason = "held from before the request rises until the acknowledge returns, since the sender loads it only out of reset and while its request and synchronized acknowledge are low, and captured on the synchronized request"
 
+# The RTL assertions of tall/transfer_hold.patch hold each transfer word while the receiver's synchronizer or
+# acknowledge still holds a transfer; with the status word loaded again in a core reset, the core_resets run fails.
+[[fault]]
+name = "status_loaded_in_reset"
+patch = "tall/faults/status_loaded_in_reset.patch"
+build = "make GRADE=tall source"
+command = "make GRADE=tall bench-assert BENCH_RUNS=core_resets BENCH_SEEDS=1"
+says = "_seed1 FAIL"
+
 # Goals of the derivative, set before its first layout run and derived in the specification's section on it from
 # releases 1.2 and 1.4's base. Its hold cells (at most 1,755) and SLVT share (at most 10%) are held by make
 # hold-cells and make check-floorplan.
