@@ -251,16 +251,16 @@ epazote_ibc_tall,bench_schedule_cycles_per_block,630
 epazote_ibc_tall,bench_stall_cycles,1728
 epazote_ibc_tall,bench_stall_share_pct,1.1
 epazote_ibc_tall,bench_turnaround_cycles,14
-epazote_ibc_tall,cell_area_um2,11718
+epazote_ibc_tall,cell_area_um2,11535.9
 epazote_ibc_tall,core_area_um2,37735.4
 epazote_ibc_tall,die_area_um2,55532.3
-epazote_ibc_tall,excepted_endpoints,2632
+epazote_ibc_tall,excepted_endpoints,2982
 epazote_ibc_tall,exceptions,12
-epazote_ibc_tall,hold_slack_ns,0.004298
+epazote_ibc_tall,hold_slack_ns,0.000915
 epazote_ibc_tall,max_delays_ns,10.709
 epazote_ibc_tall,period_ns,0.709
-epazote_ibc_tall,power_mw,160.174
-epazote_ibc_tall,setup_slack_ns,0.005775
-epazote_ibc_tall,synth_cells,72661
-epazote_ibc_tall,timed_endpoints,49014
-epazote_ibc_tall,wire_length_um,860646
+epazote_ibc_tall,power_mw,157.723
+epazote_ibc_tall,setup_slack_ns,0.006028
+epazote_ibc_tall,synth_cells,71234
+epazote_ibc_tall,timed_endpoints,49012
+epazote_ibc_tall,wire_length_um,831980
