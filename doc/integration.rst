@@ -640,9 +640,9 @@ Release 1.5, the second chip
 ----------------------------
 
 Release 1.5 is the block for a second chip's slot, 186.30 um wide and 298.08 um high, with release 1.4's function
-at 1.41 GHz (``make GRADE=tall``). Its ports, clocks, resets, budgets as shares of the period, ring registers and
-scan are those of the wide block, and the neighbors keep their sides. Figures come from run R49, the layout of
-commit 50757bc.
+at 1.41 GHz (``make GRADE=tall``), whose configuration and status transfer registers no reset loads. Its ports,
+clocks, resets, budgets as shares of the period, ring registers and scan are those of the wide block, and the
+neighbors keep their sides. Figures come from run R54, the layout of commit e2316ae.
 
 ====================  ==============================================================
 item                  value
@@ -653,7 +653,7 @@ window                two rows of eight banks across the core, the south row fro
                       y = 2.16 um, the band between the rows from 86.2 to 110.5 um,
                       the north row up to 194.5 um
 logic                 north of the window, with the source buffer at the north edge
-placed cells          79,964 standard cells without fill, taps and decaps, 1,190 of
+placed cells          78,369 standard cells without fill, taps and decaps, 1,190 of
                       them spare cells
 signal routing        M2 to M7, nothing above M7
 supply                rails on M1 and M2, straps on M5 to M9, pins on M9 (M8 and M9 in
@@ -691,20 +691,21 @@ node, its reset synchronizer and both clocks' root buffers stand.
 ================  ============  ==========================================================================
 clock             port          mean arrival at the registers, SS and FF
 ================  ============  ==========================================================================
-core              ``clk``       323.4 ps, 204.2 ps (``make GRADE=tall macro-clocks``)
+core              ``clk``       307.2 ps, 190.6 ps (``make GRADE=tall macro-clocks``)
 ================  ============  ==========================================================================
 
 Port budgets count from that mean arrival, as on the wide block, and the chip's tree takes ``clk`` as a sink with
-that insertion delay. The tall die puts ``clk`` 86 um from its first row, so the insertion delay is about 18 ps
-longer at SS than release 1.0's 305 ps. The core clock skew is 56.5 ps at SS and 44.5 ps at FF against 60 ps.
+that insertion delay. The tall die puts ``clk`` 86 um from its first row; the insertion delay is about 2 ps longer
+at SS than release 1.0's 305 ps. The core clock skew is 51.0 ps at SS and 36.2 ps at FF against 60 ps.
 
-At sign-off (run R49) the output ports keep 47.9 ps of setup at SS (``md_data[2]``) and 47.1 ps of hold at FF
-(``md_data[20]``), and the port registers lie within 16.9 ps of the mean arrival at SS. The Liberty views of the
-hand-off give each port's slack within 0.94 ps at SS and 0.52 ps at FF of the block's own timing.
+At sign-off (run R54) the output ports keep 38.5 ps of setup at SS (``md_data[23]``) and 57.5 ps of hold at FF
+(``md_data[30]``), and the port registers lie within 17.1 ps of the mean arrival at SS. The inputs keep 0.9 ps of
+hold at FF at their thinnest (``src_data[61]``, the block's worst hold path). The Liberty views of the hand-off
+give each port's slack within 1.15 ps at SS and 0.56 ps at FF of the block's own timing.
 
 The ring map is that of release 1.4: ``KEEP_DUPLICATES`` is bit 16 of ``STEP_LIMIT`` (address 0x02), staged,
 committed with the set and applied from the next block header, reset 0, with the behavior of each value as given
 in the release 1.4 section above. In release 1.5 it is written in the RTL, so its registers are ordinary registers
-of the design on the scan chains. The 16 chains hold 11,124 flops, 210 of them spare flops: chains 0 to 14 hold 711
-to 733 flops and chain 15 the 307 ring flops. The scan description of the hand-off lists the spare flops under
+of the design on the scan chains. The 16 chains hold 11,124 flops, 210 of them spare flops: chains 0 to 14 hold 713
+to 729 flops and chain 15 the 307 ring flops. The scan description of the hand-off lists the spare flops under
 their own names (``spare_cN_dff_K``). An ECO of the chip that takes one keeps its scan pins and chain position.

@@ -27,7 +27,11 @@ before release 1.1's DEF was built; commit 7c1a068 orders the build, and its own
 base passed the release bars afterwards, and the ECO failed them on its open nets-rerouted goal, so release 1.4's
 ECO is not signed off. Release 1.5's release run (run R52, commit 65a5ed2) keeps that order: ``make signoff``
 rebuilt all seven layouts byte for byte with every list passing, release 1.4's base list included, and the release
-bars passed on release 1.5 and on release 1.4's base. The README gives release 1.5 and its targets table.
+bars passed on release 1.5 and on release 1.4's base. That layout of release 1.5 (final DEF ee34342b, run R49)
+loaded the core's status word in a core reset, as the releases before it do. Release 1.5 was built again through
+every stage of the flow from RTL whose transfer registers are loaded only out of reset (``tall/transfer_hold.patch``,
+final DEF 54228ae6, run R54), signed off, and passed the release bars (run R55). The README gives release 1.5 and
+its targets table.
 
 The specification and the interface reference describe release 1.5. The earlier releases that the repository
 still builds differ from them as follows:

@@ -836,7 +836,7 @@ total                                  480 ps         415 ps
 The stage has 709 - 21 - 60 - 24 = 604 ps, so the south row keeps about 120 ps. The first placement must confirm
 it (the window read class of the path table). In the RTL the stage ends at the row registers, which take three
 words from each bank row, and the next stage carries the words on to the aligner. The placer puts the row registers
-in the band between the rows, so the routed layout keeps 190.6 ps in the class at SS (run R49), and the wire over
+in the band between the rows, so the routed layout keeps 133.3 ps in the class at SS (run R54), and the wire over
 the north row falls in the next stage.
 
 The reconstruction link enters on M6 on the west edge at the band's height. Its port registers (``write_valid``,

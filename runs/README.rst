@@ -120,6 +120,14 @@ R51  release bars,       919f5d2    +5.8    0       +4.3     -         0    11,7
 R52  make signoff of     65a5ed2    +5.8    0       +4.3     -         0    11,718    72,661  ``release_1_5.rst``
      seven layouts,
      release bars
+R53  transfer            e2316ae    -       -       -        -         -    -         -       ``release_1_5.rst``
+     assertions,
+     function list
+R54  whole sign-off,     e2316ae    +6.0    0       +0.9     -         0    11,536    71,234  ``release_1_5.rst``
+     tall, new layout,
+     record
+R55  release bars,       22da078    +6.0    0       +0.9     -         0    11,536    71,234  ``release_1_5.rst``
+     tall
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5
@@ -138,6 +146,6 @@ The ECO's cells are those of its resynthesized patched RTL up to R41, and of its
 with the gate table applied) from R43. The base's and the ECO's floorplan pictures are the
 same (``layout_spare.png``).
 
-Runs R45 to R52 are release 1.5's, the tall derivative (``signoff/epazote_ibc_tall.toml``, rows
-``epazote_ibc_tall`` from run R49). R45's slack is the layout tool's estimate at placement, R47's the open
+Runs R45 to R56 are release 1.5's, the tall derivative (``signoff/epazote_ibc_tall.toml``, rows
+``epazote_ibc_tall`` from run R49, renewed by run R54 for the layout with the transfer registers). R45's slack is the layout tool's estimate at placement, R47's the open
 extractor's after the post-route stages, and the others sign-off's.

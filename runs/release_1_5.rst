@@ -1,4 +1,4 @@
-R45 to R52: release 1.5, the tall derivative
+R45 to R56: release 1.5, the tall derivative
 ============================================
 
 The derivative is release 1.4's function, release 1.3's sources with the ECO's patch, synthesized at 709 ps and
@@ -249,3 +249,104 @@ area 11,718 um2, 637.1 cycles per block and 2.21 million blocks per second on th
 duplicate workload's schedule; its RTL comparison again rested 619 of 35,325 points on 20,000 random cycles. The
 whole release run took 11,447 s (3 h 11 min). Release 1.4's ECO was not run with the release bars again: run R44
 showed that they fail it on the same open goal, which no work since has changed.
+
+R53: the status word in a core reset
+------------------------------------
+
+The core loaded its status word whenever its request and synchronized acknowledge were low, which a core reset
+forces at every edge, so the word could change while the ring node's synchronizer still held the request of the
+transfer before the reset, and the ring node could capture a word that changed within the last core cycle.
+Commit e2316ae adds ``tall/transfer_hold.patch`` for release 1.5: each side loads its transfer word only out of its
+own domain's reset, and an RTL assertion on each side requires the word to stay unchanged while the receiving
+side's request synchronizer (the request sampled at the previous edge out of reset, and the second flop) or its
+acknowledge still holds a transfer. The simulator ran the derivative's testbench runs with assertions on, seed 1,
+in a scratch copy of the patched sources:
+
+==========================================  ==============================================================
+RTL                                         result
+==========================================  ==============================================================
+release 1.4's, with the assertions alone    ``core_resets`` fails (43 failures of the status assertion),
+                                            ``traffic_resets`` fails (1), ``ring_resets`` passes
+release 1.5's, with the patch               all 12 runs pass
+==========================================  ==============================================================
+
+The configuration assertion never failed: the ring node's configuration word can be loaded at the first edge of a
+ring reset, with its request held low, so no capture follows, and the patch removes that load as well. The sign-off
+command's function list on the patched sources (``--only lock,design,bench,coverage,mutants``, its own output
+folder) passed: lines 100%, branches 99.5%, mutants 27 of 30 and 18 of 20, with the five survivors of every
+release.
+
+R54: the derivative's new layout, record
+----------------------------------------
+
+The flow of commit e2316ae in ``build/epazote_ibc_tall``, eight threads, from synthesis, in about 25 minutes. Synthesis
+gave 71,251 cells (10,926 registers) against 72,678 before; the netlists differ throughout the lanes' datapath, not
+only in the ring node. The stages read:
+
+=================================  ==============  ==============
+stage                              setup, SS       hold, FF
+=================================  ==============  ==============
+placement (layout tool)            +28.1 ps        -
+tree (layout tool)                 +9.9 ps         +5.1 ps
+routing (layout tool), 0 DRC       +17.0 ps        +8.0 ps
+after the post-route stages        +5.8 ps         +4.1 ps
+=================================  ==============  ==============
+
+The post-route figures are the open extractor's. The last stage, which sizes paths that miss in the flow's own
+mode, found none and changed nothing (the flow's mode read +5.8 ps). The final DEF is 54228ae6. The sign-off
+command's whole run with ``--record`` and the derivative's configuration of commit db00714 gave SIGNOFF PASS with
+29 checks passed (N/A: frozen, antenna, rebuilt, levels, record), the planted fault included:
+
+.. code-block:: text
+
+   setup/func/SS         0.006028 ns, g_lane[2].u_lane.reference_pixels[56] to butterfly_held[19]
+   hold/func/FF          0.000915 ns, src_data[61] to u_source.hold_data[61]
+   output_setup/func/SS  0.038482 ns, u_step.u_queue.entry_0[23] to md_data[23]
+   port_skew/func/SS/clk 0.017071 ns (at most 0.03545), 0 of 657 port registers over
+   drop/VDD              2.7361 % (at most 3), 19.2 mV at u_source.u_ram.u_ram
+   power_mw              157.72 (at most 162.5), cell_area_um2 11536 (at most 11900)
+   faults                status_loaded_in_reset: the command exited with 2 and printed '_seed1 FAIL'
+   SIGNOFF PASS epazote_ibc_tall: 29 passed
+
+Its RTL comparison rests 620 of 35,321 points on 20,000 random cycles: 512 bits of the lanes' ``column_held``, 55
+of their ``block_held`` and 53 of ``u_step.u_rate.penalty_held``. The project's own steps on the same layout:
+
+==========================================  ===========================================================
+own step                                    result
+==========================================  ===========================================================
+``check-floorplan``                         every item passes: 63.30% with the spares, band 24.34 um,
+                                            494 band cells, spares 1.52% of 78,217 and 18.6 um reach,
+                                            210 spare flops on the chains, SLVT 4.6%
+``check-route``                             0 DRC markers, setup +5.8 ps, hold +4.1 ps
+``skew``                                    51.0 ps SS, 36.2 ps FF
+``macro-clocks``                            every bank within 13.1 ps at SS and 5.4 ps at FF of the
+                                            median of its input registers; mean register arrival
+                                            307.2 ps at SS and 190.6 ps at FF
+``stall-paths``                             0 negative endpoints at the 71 clock gates
+``scan-shift``                              16 chains (713 to 729 flops, 307 on chain 15), 0 wrong bits
+``hold-cells``                              279 against 1,755
+``leakage``                                 1,012.9 uW at SS 100 C
+``xcheck``, ``xcheck-netlist``              pass on the RTL and on the final netlist
+``equivalence``                             final netlist proved equal to the patched RTL in 40 s
+``bench-assert``                            every run from three random starts with assertions on
+``handoff``                                 LEF 186.300 x 298.080 um with 515 signal pins, GDS, scan
+                                            description of 16 chains, Liberty port slacks within
+                                            1.15 ps at SS and 0.56 ps at FF of the block, SDC of both
+                                            modes
+``paths``                                   window read +133.3 ps, bank inputs +12.8 ps, lane datapath
+                                            +5.8 ps at SS
+==========================================  ===========================================================
+
+The band holds 1,675.7 um2 of cells on 3,537.7 um2 of rows (47.4%), as before, and 136 of the trial global
+route's 459 markers over the adjusted capacity lie in it. Against R49, the skew fell from 56.5 to 51.0 ps at SS,
+the hold cells from 542 to 279 and the power from 160.17 to 157.72 mW, and the thinnest hold slack from 4.3 to
+0.9 ps: an input path that the open extractor reads at 4.1 ps.
+
+R55: the release bars on the new layout
+---------------------------------------
+
+``signoff run signoff/epazote_ibc_tall.toml --release`` on R54's layout (``build/epazote_ibc_tall``, final DEF
+54228ae6) with the configuration and records of commit 22da078, in its own output folder, gave SIGNOFF PASS with
+30 checks passed (N/A: frozen, antenna, rebuilt, levels) in about 24 minutes: the record check passed 54 of 54
+items against R54's rows, and the faults check found the planted status load failing the ``core_resets``
+assertion run again.
