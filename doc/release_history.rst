@@ -18,8 +18,9 @@ release   commit     content                                                    
 1.4 base  7ec234f    release 1.3's RTL implemented again at 645 ps with spare cells  ``epazote_ibc_spare.toml``  ``make GRADE=spare``
 1.4 ECO   7ec234f    metal-only ECO on the base, a ring bit that turns off release   ``epazote_ibc_metal.toml``  ``make ECO=3``
                      1.1's duplicate-seed drop
-1.5       65a5ed2    release 1.4's function in a tall outline of 186.30 x 298.08 um  ``epazote_ibc_tall.toml``   ``make GRADE=tall``
-                     at 709 ps, a new implementation from RTL
+1.5       1f5276d    release 1.4's function in a tall outline of 186.30 x 298.08 um  ``epazote_ibc_tall.toml``   ``make GRADE=tall``
+                     at 709 ps, a new implementation from RTL whose transfer
+                     registers no reset loads (first released at 65a5ed2)
 ========  =========  ==============================================================  ==========================  ===================
 
 Release 1.4's release run (run R44) failed one step of ``make signoff``, the base's sign-off run, which started
@@ -30,8 +31,9 @@ rebuilt all seven layouts byte for byte with every list passing, release 1.4's b
 bars passed on release 1.5 and on release 1.4's base. That layout of release 1.5 (final DEF ee34342b, run R49)
 loaded the core's status word in a core reset, as the releases before it do. Release 1.5 was built again through
 every stage of the flow from RTL whose transfer registers are loaded only out of reset (``tall/transfer_hold.patch``,
-final DEF 54228ae6, run R54), signed off, and passed the release bars (run R55). The README gives release 1.5 and
-its targets table.
+final DEF 54228ae6, run R54), signed off, and passed the release bars (run R55). Its release run (run R56, commit
+1f5276d) rebuilt all seven layouts byte for byte with every list passing. The README gives release 1.5 and its
+targets table.
 
 The specification and the interface reference describe release 1.5. The earlier releases that the repository
 still builds differ from them as follows:

@@ -128,6 +128,8 @@ R54  whole sign-off,     e2316ae    +6.0    0       +0.9     -         0    11,5
      record
 R55  release bars,       22da078    +6.0    0       +0.9     -         0    11,536    71,234  ``release_1_5.rst``
      tall
+R56  make signoff of     1f5276d    +6.0    0       +0.9     -         0    11,536    71,234  ``release_1_5.rst``
+     seven layouts
 ===  ==================  =========  ======  ======  =======  ========  ===  ========  ======  ===================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option, from run R13 since commit ab57dd5

@@ -350,3 +350,50 @@ R55: the release bars on the new layout
 30 checks passed (N/A: frozen, antenna, rebuilt, levels) in about 24 minutes: the record check passed 54 of 54
 items against R54's rows, and the faults check found the planted status load failing the ``core_resets``
 assertion run again.
+
+CI with the transfer registers
+------------------------------
+
+``bash .ci/run`` on a clean clone of commit 1f5276d, with an empty HOME and no build folder, passed in 2,083 s
+(34 min 43 s): releases 1.0 to 1.2 (10 passed), release 1.4's base with the ECO's layout list (4 and 7 passed),
+the ECO's function list (3 passed) and release 1.5's list (8 passed, now with its own coverage, mutants and
+assertion runs). Every DEF that it built equals the records byte for byte: 54228ae6 (release 1.5), 3590eecc and
+9e4aa024 (release 1.4's base and ECO), e8fbacc0, 9ea093e2 and f6bcfa52 (releases 1.0 to 1.2).
+
+R56: the release run of commit 1f5276d
+--------------------------------------
+
+From a clean clone of commit 1f5276d, with an empty HOME and the build folder inside the clone, ``make signoff``
+as the release run. ``make signoff`` ran 11,631 s (3 h 14 min) and ended with exit 0::
+
+    SIGNOFF PASS epazote_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN epazote_ibc_metal (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS epazote_ibc_tall: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff: 14 passed, 0 failed        (releases 1.0 to 1.2; release 1.1's list 13 and release 1.2's 14 inside it)
+    signoff: 14 passed, 0 failed        (the 1.55 GHz grade)
+    signoff: 15 passed, 0 failed        (release 1.4's base, with the ECO's list of 15 inside it)
+    signoff: release 1.4 hand-off passed
+    signoff: 16 passed, 0 failed        (release 1.5)
+    signoff: release 1.5 hand-off passed
+
+Release 1.5's sign-off run now counts the faults check (30 passed), which its planted status load makes
+applicable. Release 1.4's ECO ends SIGNOFF OPEN on its one pending goal, as in runs R43 and R52. Every final DEF
+came out byte for byte as recorded::
+
+    e8fbacc0  build/epazote_ibc/6_final.def          release 1.0
+    9ea093e2  build/epazote_ibc_eco/6_final.def      release 1.1
+    f6bcfa52  build/epazote_ibc_power/6_final.def    release 1.2
+    439e6425  build/epazote_ibc_fast/6_final.def     release 1.3, the grade
+    3590eecc  build/epazote_ibc_spare/6_final.def    release 1.4's base
+    9e4aa024  build/epazote_ibc_metal/6_final.def    release 1.4's ECO
+    54228ae6  build/epazote_ibc_tall/6_final.def     release 1.5
+
+The release bars on release 1.5 were started after ``make signoff`` and stopped unfinished, since the session's
+time to land had come. They ran on the same final DEF (54228ae6) in run R55 and passed there; on this clean clone's
+build they were not run to the end. ``make signoff`` took 43 minutes longer than in run R52 (2 h 31 min) on the
+same seven flows; the reason was not looked into.
+
