@@ -131,7 +131,7 @@ run while its reset is held.
 ==============  ==========  ==================================================================
 reset           domain      minimum length
 ==============  ==========  ==================================================================
-``rst_n``       core        64 ``clk`` cycles (45.4 ns), and longer than four ``ring_clk`` periods
+``rst_n``       core        64 ``clk`` cycles (45.4 ns), and longer than three ``ring_clk`` periods
 ``ring_rst_n``  ring node   4 ``ring_clk`` cycles
 ==============  ==========  ==================================================================
 

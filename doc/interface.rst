@@ -75,7 +75,7 @@ reset           minimum length         in reset
 ``ring_rst_n``  4 ``ring_clk`` cycles  likewise on ``ring_clk``
 ==============  =====================  =========================================================
 
-Each reset holds its domain in reset for at least two edges. The core reset's 64 cycles also exceed four
+Each reset holds its domain in reset for at least two edges. The core reset's 64 cycles also exceed three
 ``ring_clk`` periods, so the ring node sees every handshake signal of the core low before the core starts again.
 Each crossing recovers from a reset of either side in any cycle of a transfer, so the resets need no order and no
 overlap. After a core reset the seed and source senders

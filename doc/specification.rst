@@ -184,12 +184,11 @@ seeds with the same vector only the lower index is refined (see Seed link). A bl
 seeds were all dropped, gives a result without a vector, and its source rows are still taken in and released.
 Results leave in block order.
 
-A block's result enters the result queue at the second edge after the end of its last seed is decided. A block
-without a refined seed has its result enter the queue at the first non-stall edge that is no sooner than the edge at
-which it is checked, the third edge after its last source transfer and the edge after the entry of the block ahead
-of it. Results enter the queue in block order, at most one an edge. ``md_valid`` is high in every cycle in which the
-queue holds a result, except the cycle after each transfer, so it rises at the edge at which a result enters an
-empty queue.
+A block's result enters the result queue at the second edge after the end of its last seed is decided. A block none of
+whose seeds takes a slot has its result enter the queue at the first non-stall edge that is no sooner than the edge at
+which it is checked, the third edge after its last source transfer and the edge after the entry of the block ahead of
+it. Results enter the queue in block order, at most one an edge. ``md_valid`` is high in every cycle in which the queue
+holds a result, except the cycle after each transfer, so it rises at the edge at which a result enters an empty queue.
 
 =======  ==============================================
 bits     field of ``md_data``
@@ -281,7 +280,7 @@ reset edge. A transfer taken before that is lost with the state it entered. A re
 which the synchronized reset is low is ignored. A write taken one edge earlier is still performed at the next edge,
 but marks no area. The first edge after the synchronized reset rises takes transfers again.
 
-``rst_n`` must be low for at least 64 ``clk`` cycles, more than four ``ring_clk`` periods, so that the ring node
+``rst_n`` must be low for at least 64 ``clk`` cycles, more than three ``ring_clk`` periods, so that the ring node
 sees each handshake signal of the core low before the core starts again. ``ring_rst_n`` must be low for at least
 four ``ring_clk`` cycles, which is many more ``clk`` cycles.
 
